@@ -1,0 +1,148 @@
+Integration notes
+=================
+
+``rslv_top`` is one hard block per shader core, 310 x 155 um (estimate until
+the first placement), with its sample and command ports on the north edge,
+the L2 writeback and the register ring on the south edge, and the neighbour's
+load-return bus passing through from west to east. It contains four
+partitions ``rslv_bank`` and two staging macros, and is supplied through
+flip-chip bumps on M9. The ports and their behaviour are specified in
+Interface of the resolve unit.
+
+Ports by edge
+-------------
+
+=====  ==========================================  ====  ==========  ==========
+Edge   Ports                                       Pins  Clock       Budget
+=====  ==========================================  ====  ==========  ==========
+North  ``clk``                                     1     (clock)
+North  ``rst_n``, ``por_n``                        2     ``clk``     330 ps
+North  ``sw_*`` sample write stream                274   ``clk``     330 ps
+North  ``cmd_*`` resolve command                   76    ``clk``     330 ps
+North  ``scan_en``, ``scan_in``, ``scan_out``      11    both        330 ps
+South  ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``   206   ``clk``     470 ps
+South  ``ring_in_*``, ``ring_out_*``               66    ring_clk    3.2 ns
+South  ``ring_clk``, ``ring_rst_n``                2     (clock)
+West   ``lr_in_valid``, ``lr_in_data``             257   ``clk``     420 ps
+East   ``lr_out_valid``, ``lr_out_data``           257   ``clk``     420 ps
+=====  ==========================================  ====  ==========  ==========
+
+The budget is the external delay that your logic may use, as input delay for
+inputs and output delay for outputs, in the ``func`` mode. In ``shift`` every
+port has 3.0 ns. Every port is timed as driven by ``BUFx4_ASAP7_75t_L`` and
+loaded with 4 fF in both modes, and you must drive and load it no harder. The
+north and south pins sit near the middle of their edge on M7, and the
+load-return pins at mid-height on M6.
+
+Clocks
+------
+
+============  ==========  =========  ==========================================
+Clock         Mode        Period     Notes
+============  ==========  =========  ==========================================
+``clk``       func        0.937 ns   1.067 GHz, setup uncertainty 28 ps,
+                                     hold 8 ps
+``ring_clk``  func        8.0 ns     125 MHz, asynchronous to ``clk``
+both          shift       10.0 ns    100 MHz, ``scan_en`` = 1
+============  ==========  =========  ==========================================
+
+Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and at FF
+(0.77 V, 0 C), with extracted parasitics and 5% OCV. The macros have only a
+typical view (0.7 V, 25 C), so their timing at both corners is an estimate.
+The block's own ``clk`` tree is balanced over the partitions, and its timing
+views include the insertion delay from the ``clk`` pin. The only paths between
+``clk`` and ``ring_clk`` are synchronised, and you may treat the two clocks as
+asynchronous.
+
+Resets and power-on
+-------------------
+
+The resets are asynchronous in assertion and synchronised inside the block,
+so you may drive them from any domain. Each must stay low for at least four
+cycles of its clock with that clock running.
+
+At power-on:
+
+1. Hold ``por_n``, ``rst_n`` and ``ring_rst_n`` low while the supply ramps and
+   until ``clk`` and ``ring_clk`` are stable. Hold L2's AXI port in reset with
+   them, because ``por_n`` abandons any bursts without a drain.
+2. Release ``por_n`` and ``rst_n`` together, and ``ring_rst_n`` in the same or
+   a later cycle.
+3. The block is ready when ``sw_ready`` and ``cmd_ready`` rise. ``ring_clk``
+   must run until then, because the core reset ends only after the ring side
+   has seen it.
+
+``lr_out_valid`` comes from a register without reset, so the eastern
+neighbour must ignore it for the first two ``clk`` cycles after power-on.
+
+Later, ``rst_n`` alone resets the core. The AXI master then completes the
+bursts it has addressed and collects their responses before it resets, so L2
+must keep serving the port. ``ring_rst_n`` alone resets only the ring side.
+Neither disturbs the load-return bus or the ring's forwarding.
+
+Ring master
+-----------
+
+The block is one node of a slotted register ring, and the node's behaviour is
+in Interface of the resolve unit, section Register ring. The ring master
+must:
+
+* send only whole slots of two beats, each followed by at least one idle
+  cycle,
+* set hops in a request to the number of nodes between it and this block,
+* provide empty slots often enough, because a response waits for one,
+* keep at most one access to this block outstanding, because a second is
+  answered busy,
+* repeat an access answered busy or in reset, and treat a write that got no
+  response across a ring reset as not known to be done.
+
+A ring access of this block takes a few cycles of each clock for the
+handshake. A weight write can wait for the reads of up to two resolves, and
+``cmd_ready`` is low while it waits.
+
+Supply
+------
+
+The block has one VDD and one VSS net. It expects flip-chip bumps on a 50 um
+grid, with VDD and VSS alternating in a checkerboard, and 16 x 16 um pads on
+M9. The sign-off IR-drop analysis models each pad as a pad-wide feed point.
+
+============  =========================================================
+Item          Value
+============  =========================================================
+Sites         6 x 3, at x = 30 + 50i um (i = 0 to 5) and y = 27.5 + 50j
+              um (j = 0 to 2) from the lower left corner of the outline
+Nets          VDD where i + j is even, VSS where it is odd (9 each)
+Pad           16 x 16 um on M9, centred on the site
+Mesh          M8 and M9 straps of 1.6 um or more, M6 and M7 straps down
+              to the partitions' M5 straps
+============  =========================================================
+
+The IR-drop limit of 2.5% per rail is shared as 0.5% inside a partition and
+2.0% at the top. The analysis uses these macro powers, with the cells'
+power from the top testbench's workload run.
+
+========================  =====  ==========  =====
+Macro                     Count  Power each  Power
+========================  =====  ==========  =====
+``fakeram_256x64``        16     4 mW        64 mW
+``fakeregfile_128x64``    2      2 mW        4 mW
+========================  =====  ==========  =====
+
+Hand-off views
+--------------
+
+``make`` builds these views of both ``rslv_top`` and ``rslv_bank``. Views that
+rest on the macros' typical-only timing or an abstract are marked as
+estimates in the run records.
+
+=============  ==================================================
+View           Contents
+=============  ==================================================
+GDS            Merged layout with the cells and macros
+LEF            Abstract with pins, obstructions and supply pins
+Liberty        Timing model at SS 0.63 V 100 C and FF 0.77 V 0 C
+Netlist        Verilog of the routed design, scan chains included
+SPEF           Extracted parasitics at each corner
+SDC            Constraints of the ``func`` and ``shift`` modes
+=============  ==================================================

@@ -1,0 +1,578 @@
+Specification of the resolve unit
+=================================
+
+``rslv`` is the multisample resolve unit of a tile-based GPU shader core, one
+instance per core. It reads a 32x32-pixel tile held at 4x MSAA in RGBA16F,
+reduces the four samples of every pixel with box, programmed or custom
+quad-footprint weights, converts the result to RGBA8 UNORM, RGBA8 sRGB,
+RGB10A2 or FP16 and writes it to L2 over AXI4. It is built in ASAP7 for a
+1.067 GHz core clock as four identical hardened partitions ``rslv_bank`` under
+a top ``rslv_top``.
+
+The ports, registers, handshakes and fixed latencies are specified in
+Interface of the resolve unit, and the chip-level view is in Integration
+notes. Figures marked as
+estimates come from the architecture and are replaced by those of the first
+synthesis and placement.
+
+Requirements
+------------
+
+Each requirement names its source, an item or exit criterion of the
+customer's requirements, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 10 26
+
+   * - ID
+     - Requirement
+     - Source
+     - Covered by
+   * - REQ-1
+     - The tile memory holds 32x32 pixels at 4x MSAA in RGBA16F. Each partition owns one pixel of every quad, with one 256x64 macro per sample.
+     - Function
+     - top testbench +test=workload
+   * - REQ-2
+     - Every cycle a partition reads all four samples of one pixel, routes them through its crossbar to four lanes and reduces them with box or programmed weights.
+     - Function
+     - partition testbench +test=stream
+   * - REQ-3
+     - The top holds the cross-partition gather for custom filters, the conversion to RGBA8 UNORM and sRGB, RGB10A2 and FP16, a staging buffer of two 128x64 1R1W macros and the pixel-range scoreboard.
+     - Function
+     - top testbench +test=custom, +test=formats
+   * - REQ-4
+     - The unit resolves four pixels per cycle with box and programmed filters. A tile resolves to RGBA8 in 256 streaming cycles and in under 300 cycles from command to last write beat when no writes compete.
+     - Function, Exit 2
+     - FIGUREs ``stream_cycles``, ``tile_cycles``
+   * - REQ-5
+     - A write to a pixel range not yet resolved is held. A write to a released range waits at most one cycle for its bank.
+     - Contention
+     - top testbench +test=hazard, partition testbench +test=contention
+   * - REQ-6
+     - The hazard check and bank grant complete in one cycle inside the partition against a registered copy of the scoreboard.
+     - Contention
+     - partition sign-off timing
+   * - REQ-7
+     - No netlist at any level contains the withdrawn 256x128 macro. A build-time script removes it from the memory views.
+     - Memory release, Exit 1
+     - sign-off of both levels
+   * - REQ-8
+     - A read reaches the lane input at most four cycles after the read-request register (this design: exactly four).
+     - Memory release, Exit 2
+     - FIGURE ``read_latency_cycles``
+   * - REQ-9
+     - The ports, their edges and their behaviour are as Interface of the resolve unit gives them.
+     - Interfaces
+     - both testbenches
+   * - REQ-10
+     - The load-return bus has exactly two pipeline stages and crosses the partitions on M6 and M7.
+     - Interfaces, Exit 2
+     - FIGURE ``lr_latency_cycles``
+   * - REQ-11
+     - A partition has about 24,000 placed cells and the top about 15,000 of its own. The macros are sixteen 256x64 and two 128x64 1R1W.
+     - Size
+     - placement reports
+   * - REQ-12
+     - ``LANES`` is 4, or 2 after trial synthesis, and at 2 the tile times double.
+     - Size
+     - make sim-lanes2
+   * - REQ-13
+     - The design meets the clocks, corners, modes and port budgets of Integration notes.
+     - Targets
+     - sign-off timing
+   * - REQ-14
+     - The outline is 2:1 with the partitions in a row, starting at 54% utilization in the partitions and 52% at the top, with channels of at most 12 um.
+     - Targets
+     - floorplan utilization report
+   * - REQ-15
+     - Partitions route on M1 to M5 and the top on M1 to M7. M8 and M9 carry supply only.
+     - Targets
+     - sign-off layout checks
+   * - REQ-16
+     - At most 35% of the cells at each level are SLVT.
+     - Targets
+     - sign-off cell checks
+   * - REQ-17
+     - Static IR drop is at most 2.5% per rail, shared as 0.5% in the partition and 2.0% at the top.
+     - Targets
+     - IR-drop runs at both levels
+   * - REQ-18
+     - The reset of each clock domain alone is specified, and no port accepts a transfer while the logic behind it is in reset.
+     - Resets
+     - top testbench +test=reset_core, +test=reset_ring, +test=power_on
+   * - REQ-19
+     - The order of sample writes and resolve reads is model-checked before the RTL of the write path, scoreboard and sequencer.
+     - Ordering
+     - make model
+   * - REQ-20
+     - The hand-off covers GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the scripts that rebuild them, and every level passes sign-off at these targets.
+     - Exit 3
+     - make signoff
+
+Levels and parameters
+---------------------
+
+=================  ==========================================================
+Item               Value
+=================  ==========================================================
+Top                ``rslv_top``, about 15,000 cells of its own and two
+                   ``fakeregfile_128x64``
+Partition          ``rslv_bank``, hardened, about 24,000 cells and four
+                   ``fakeram_256x64``, placed four times as ``u_bank0`` to
+                   ``u_bank3`` from west to east
+``LANES``          4 by default, or 2. Three lanes give no more throughput than
+                   two and are not allowed.
+Clocks             ``clk`` 1.067 GHz (0.937 ns), ``ring_clk`` 125 MHz (8.0 ns)
+Modes              ``func``, and ``shift`` with both clocks at 10.0 ns
+Sign-off           ``signoff/rslv_bank.toml`` and ``signoff/rslv_top.toml``
+=================  ==========================================================
+
+Cells are counted at the first synthesis and the first placement, and
+``LANES`` is then set once to bring the placed partition nearest 24,000 cells.
+The placed count includes the macros' hold buffers, scan flops and clock
+buffers. The top instantiates the partition without parameter overrides.
+
+Partition
+---------
+
+Requests and write data enter on the north edge, pass through the macros and
+the lanes, and results leave on the south edge. The cycle-by-cycle pipeline,
+the hazard rule and the arbiter are given in Interface of the resolve unit,
+section Partition interfaces.
+
+=========================  ===========================================================
+Unit                       Function
+=========================  ===========================================================
+Entry registers            One register on every input, including the ``sb_*`` copy
+Write queue                Quad, mask, epoch and 256 data bits of each waiting write
+Read queue                 Quad, pass, group and filter of each waiting read
+Debug request register     One ring read of one sample
+Hazard check and arbiter   Checks the head write against the ``sb_*`` copy, grants one
+                           request and loads RQ, all in one cycle
+RQ                         Address, write enable, 4 x 64 data bits, mask, owner tag,
+                           pass, group, filter
+Macros                     Four ``fakeram_256x64`` behind ``rslv_sram_256x64``, all
+                           taking the same access in a cycle
+RD, XB                     Read register, and the crossbar register that routes channel
+                           c of the four samples to lane (c mod ``LANES``)
+Lanes                      ``LANES`` instances of ``rslv_lane``, whose input register
+                           is LI
+Weight registers           16 custom and 4 programmed weights, written through ``cfg_*``
+Result register            Assembles the pixel (both groups with ``LANES`` = 2) and
+                           drives ``res_*``
+Debug return               Sample select after RD and the ``dbg_rsp_*`` register
+=========================  ===========================================================
+
+The write credit loop is four cycles: the top's issue register, the
+partition's entry register, the grant with the credit register, and the top's
+counter. Four write entries therefore sustain one write per cycle into one
+partition. No register stands between the top's sequencer and a partition's
+entry register, so the read credit loop is also four cycles for every
+partition. Eight read entries cover it while writes displace reads.
+
+With ``LANES`` = 2 every pixel is read twice, once for each channel group
+(lane 0 takes channel 2g and lane 1 channel 2g + 1). Every read then still
+reaches LI four cycles after RQ, and throughput halves.
+
+Top
+---
+
+=========================  ===========================================================
+Unit                       Function
+=========================  ===========================================================
+Reset control              Synchronisers, the two-flop reset pipelines, the reset
+                           stretch and the AXI drain request
+Sample-write input         Register with skid buffer on ``sw_*``. Decodes partition
+                           and quad, stamps the epoch, checks the subpass and forwards
+                           the write against its partition's credits on one shared
+                           256-bit write bus with a valid per partition.
+Command unit               One active and one queued resolve
+Sequencer                  Starts a resolve when every earlier write has been granted,
+                           then broadcasts one request per cycle to the four read
+                           queues while every partition has credit and the staging
+                           buffer has room reserved for the quad. It issues one request
+                           per pass in custom mode, one per channel group with
+                           ``LANES`` = 2 and a quad every second cycle for FP16.
+Scoreboard                 Active epoch and boundary, queued epoch. Changed in one
+                           register write and driven to the partitions from registers.
+Result FIFOs and gather    One FIFO per partition, as deep as the partitions can drift
+                           apart (the read-queue depth plus the write displacements),
+                           and the alignment of a quad's four results. In custom mode a
+                           4-input adder tree per channel.
+Conversion                 Four pixels per cycle into the output format
+Staging buffer             Two ``fakeregfile_128x64`` behind ``rslv_rf_128x64``. The top
+                           and bottom pixel pairs of a quad go to opposite macros by
+                           quad parity (``p[1]``, bit 0 of the quad's x), so each beat
+                           reads one half from each macro. In FP16 the two pixels of a
+                           pair go to opposite macros.
+AXI4 write master          INCR bursts, drain on a core reset
+Ring node and registers    Slotted ring node on ``ring_clk``, four-phase handshake to
+                           ``clk``, register file
+Load-return pipeline       Two register stages without reset
+=========================  ===========================================================
+
+Arithmetic
+----------
+
+The reference model ``model/rslv_model_pkg.sv`` implements these rules
+bit-exactly, and both testbenches compare every result with it.
+
+Lane
+~~~~
+
+A lane forms the weighted sum of four FP16 values x_s with weights w_s and
+rounds it once. Weights are 16-bit two's complement in Q2.14, so the value is
+w / 2^14, 1.0 is 16'h4000 and the box weight 0.25 is 16'h1000. The result is
+the exact sum S = sum of x_s * w_s rounded to nearest even in IEEE 754
+binary16, subnormals included, with these special cases:
+
+* If any x_s is NaN, the result is 16'h7E00.
+* An infinity times a zero weight gives NaN, and infinite products of both
+  signs give NaN. Otherwise an infinite product gives that infinity.
+* A finite S with \|S\| of 65520 or more rounds to the infinity of its sign.
+* An S of exactly zero gives +0 (16'h0000). A nonzero S that rounds to zero
+  keeps its sign.
+
+The exact sum fits a signed fixed-point word with its LSB at 2^-38. With
+x = m * 2^(e-25), where m includes the hidden bit and e is the exponent field
+or 1 for subnormals, and w = k * 2^-14, each product x * w * 2^38 = m * k *
+2^(e-1) is below 2^56 in magnitude, and four of them fit in 59 bits with sign.
+
+Filters
+~~~~~~~
+
+==========  ============================================================
+Filter      Result of partition b for quad q
+==========  ============================================================
+Box         Lane rule with every w_s = 16'h1000, for pixel b of the quad
+Programmed  Lane rule with w_s from WEIGHT_P[s], for pixel b of the quad
+Custom      In pass d, y[b->d] = lane rule with w[d][b][s]. The top forms
+            destination pixel d as the lane rule applied to the four
+            y[b->d] with every weight 16'h4000.
+==========  ============================================================
+
+Custom filters read every quad four times, so they resolve one pixel per
+cycle. Full rate would need four times the lanes. The adder tree rounds the
+partitions' already rounded results again, and the model does the same.
+
+Conversion
+~~~~~~~~~~
+
+Every channel is first clamped: NaN, zeros of either sign, negative values
+and -Inf give 0, and values of 1.0 or more and +Inf give 1.0.
+
+==========  ============================================================
+Format      Code of a clamped channel v
+==========  ============================================================
+RGBA8       round-half-even(v * 255), computed exactly
+sRGB8       R, G and B by ``srgb_encode`` of ``rtl/rslv_srgb_pkg.sv``, A as
+            RGBA8
+RGB10A2     R, G and B as round-half-even(v * 1023), A as
+            round-half-even(v * 3)
+FP16        The pixel unchanged, with no clamp
+==========  ============================================================
+
+The sRGB table is generated by ``scripts/gen_srgb_table.py``, which fits a
+piecewise-linear table to the sRGB transfer function and fails when the
+largest error exceeds its bound, below 0.6 code. The RTL and the model both
+use the generated package, so the table is the definition.
+
+Throughput and tile time
+------------------------
+
+The tile time is counted for a box filter to RGBA8 with no sample writes and
+with ``m_axi_awready`` and ``m_axi_wready`` high. Cycle 0 is the cycle of the
+command handshake, and the table gives the cycle in which the first quad
+occupies each stage. The count is the plan's, stage by stage with the
+partition pipeline of Interface of the resolve unit, until the top testbench
+measures it.
+
+=========================================  ======
+Stage                                      Cycle
+=========================================  ======
+Command register                           1
+Drain check                                2
+Sequencer                                  3
+Broadcast register (``rq_valid``)          4
+Partition entry register and grant         5
+RQ                                         6
+LI                                         10
+Lane result                                15
+Result register (``res_valid``)            16
+Top gather                                 17
+Alignment and conversion                   18 to 20
+Staging write                              21
+Staging read                               22
+Staging read of the last quad (+255)       277
+Last beat of the last row (+8)             285
+=========================================  ======
+
+The last write beat thus leaves at about cycle 285 of the 299 allowed, a
+margin of 14 cycles. The write master starts the burst of row 0 once it can
+send all eight beats of the row without a gap, about eight cycles after the
+first quad is staged. From then on the W channel carries one beat per cycle
+while the sequencer streams, and the last row follows the last quad by eight
+beats.
+
+The testbench reports these figures from its workload
+run:
+
+=======================  ==================================================  ==============
+FIGURE                   Definition                                          Limit
+=======================  ==================================================  ==============
+``tile_cycles``          Cycle of the last W handshake of the tile minus     at most 299
+                         the cycle of the command handshake
+``stream_cycles``        Cycles from the first to the last W handshake of    at most 256
+                         the tile, both included
+``custom_tile_cycles``   As ``tile_cycles``, custom filter to RGBA8          reported
+``lr_latency_cycles``    Cycles from a transfer on ``lr_in_*`` to the same   exactly 2
+                         transfer on ``lr_out_*``, minimum and maximum
+                         over every transfer, through a core reset
+=======================  ==================================================  ==============
+
+A full tile is 256 beats of 16 bytes, so ``stream_cycles`` is 256 exactly when
+the unit delivers four RGBA8 pixels in every cycle.
+
+Other cases follow from the request rate. FP16 output takes a quad every
+second cycle and 512 beats, so its streaming part is 512 cycles. A custom
+filter issues four requests per quad, 1,024 in all, and takes about 1,055
+cycles per RGBA8 tile (estimate). With ``LANES`` = 2 every request is issued
+twice, and the streaming part and tile times double.
+
+Ordering
+--------
+
+Sample writes of the next subpass and the resolve's reads share the
+single-port banks, so their order is the unit's main hazard. The rules are
+the epoch stamp, the one active and one queued resolve, the hazard rule on the
+registered scoreboard copy and the drain before a resolve starts, all given in
+Interface of the resolve unit. Two small Murphi models check them before the
+RTL of the write path, scoreboard and sequencer is written, and ``make model``
+runs them. The ordering-model document beside this one describes the models,
+what they check and leave out, and the decisions that writing them required.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+Utilization is the standard-cell area plus the macro area, over the core
+area. At the top it is taken over the top's own area, which is the outline
+minus the partitions. All figures here are estimates from 0.11 um2 per cell
+before scan and 11 to 13% more with scan flops.
+
+=====================  ========================================  ============
+Item                   Derivation                                Area
+=====================  ========================================  ============
+Partition cells        24,000 x 0.11 um2 x 1.11 to 1.13          about 2,900 um2
+Partition macros       4 x 16.72 x 42.0 um                       2,809 um2
+Partition core         (2,900 + 2,809) / 0.54                    about 10,600 um2
+Top cells              15,000 x 0.11 um2 x 1.12 is 1,850, kept   about 2,100 um2
+                       with 13% margin
+Top macros             2 x 8.36 x 33.6 um                        562 um2
+Top own area           (2,100 + 562) / 0.52                      about 5,100 um2
+Outline                4 x 10,600 + 5,100 = 47,500 um2 at 2:1    310 x 155 um
+=====================  ========================================  ============
+
+Each partition is then about 71 x 150 um (10,650 um2), and the four take
+284 um of the 310 um width. The remaining 26 um make a central channel of
+12 um between P1 and P2, two side channels of about 6 um, and 1 um at the
+west and east edges. The remaining 5 um of height leave about 2.5 um for each
+of the north and south strips. The top's own area is then about 5,450 um2,
+11% of the outline, at about 49% overall.
+
+The central channel width is set by the staging macros: 8.36 um of macro and
+3.6 um kept free of cells on their pin side. The top's cells go where the data
+flow puts them, at no more than about 52% in any region. Where they do not
+fit, the strips grow and the outline with them, and no channel grows past
+12 um. The first synthesis and placement replace every figure in this
+section.
+
+Regions
+~~~~~~~
+
+=========================  =================================================================
+Region                     Content
+=========================  =================================================================
+P0 to P3                   The partitions, west to east, all in the same orientation
+Central channel, 12 um     At the north end the sample-write input, command unit,
+                           sequencer, scoreboard and the shared write data register. At
+                           the south end the two staging macros stacked (67.2 um), pins
+                           facing the 3.6 um side kept free. Staging registers and hold
+                           buffers just north of the macros, the AXI master beside the
+                           south pins.
+West channel, 6 um         Load-return stage 1 at the bus's height. Result FIFOs of P0
+                           and P1 and half of the conversion at the south end.
+East channel, 6 um         Load-return stage 2. Result FIFOs of P2 and P3 and half of
+                           the conversion at the south end. Ring node and registers near
+                           the ring pins.
+North and south strips     Port buffers. Along the south strip the alignment of a quad's
+                           results and the custom adder tree.
+=========================  =================================================================
+
+Inside a partition the four macros sit in the north part, two stacked in a
+column at each of the west and east edges (84 um of the height). Each macro
+has its 139 signal pins on one 42 um edge on M4. The west column is mirrored,
+so every macro's pins face a central spine of about 35 um, which holds the
+write queue, arbiter, RQ, RD and XB and the macros' hold buffers. The lanes,
+result register and debug return fill the south band of about 71 x 60 um.
+
+Pins
+~~~~
+
+=======================  =============  ==========================================
+Pins                     Side, layer    Count
+=======================  =============  ==========================================
+Top north                north, M7      364: clocks and resets 3, ``sw_*`` 274,
+                                        ``cmd_*`` 76, scan 11, near the centre
+Top south                south, M7      274: ``m_axi_*`` 206, ``ring_*`` 66,
+                                        ``ring_clk``, ``ring_rst_n``, near the centre
+Top west and east        west/east, M6  257 each, the load-return bus at mid-height
+Partition north          north, M5      342 over the spine
+Partition south          south, M5      136
+=======================  =============  ==========================================
+
+At two M5 tracks (96 nm) the partition's north pins need about 33 um, which
+fits over the spine.
+
+Layers
+~~~~~~
+
+Partitions use M1 to M5 for signals and supply. The top routes signals on M1
+to M7, and over the partitions only on M6 (horizontal) and M7 (vertical).
+The load-return bus crosses at mid-height on M6. The partition buses run from
+the channels to the partitions' pins on M6 and M7 without intermediate
+registers, and the results run along the partitions' south part. M8 and M9
+carry supply only.
+
+Over one partition M6 offers about 2,340 tracks (150 um at 64 nm), of which
+the supply straps take a fifth, leaving about 1,870. The busiest cut, over P1
+or P2, carries the load-return bus (257), the outer partition's north bus
+(342) passing over it and its own buses (about 480), about 1,080 tracks or 58%
+(estimate, checked by the top's global-route congestion report).
+
+Clocks
+------
+
+``clk`` is balanced at the top over the partitions' ``clk`` pins, the top's
+registers and the staging macros, against the partitions' own insertion delay
+from their timing views. ``ring_clk`` has a small tree near the south pins.
+The only crossings are between the ring node and the core, through the
+four-phase handshake and ``rslv_sync``, and the reset echoes between the
+domains. In ``shift`` both clocks are 10.0 ns and ``scan_en`` is 1. The
+budgets are in Integration notes.
+
+Resets
+------
+
+Each of ``rst_n``, ``por_n`` and ``ring_rst_n`` enters a synchroniser with
+asynchronous assertion in its own domain, whose output then passes two
+ordinary flip-flops. Only that output is used, for every functional reset, the
+gating of ``sw_ready`` and ``cmd_ready`` and the AXI drain request. The
+partitions' ``rst_n`` is the top's internal core reset, so they leave reset on
+the same edge as the logic that drives them. Functional registers reset
+synchronously, because no scan flop of the kit has an asynchronous reset.
+
+The core reset is stretched while the AXI master drains and until the ring
+side has seen it. The ring side's echo of the core reset comes from its
+synchroniser alone, with no reset, so a core reset also ends while the ring
+side is in reset. What each reset does at the ports is given in
+Interface of the resolve unit, section Resets.
+
+Test
+----
+
+Scan uses mux-D scan flops, inserted by the flow after synthesis. The RTL ties
+``scan_out`` low and leaves ``scan_in`` unread. Every chain stays in one clock
+domain.
+
+===========  ==========================  ============
+Level        Chains                      Clock
+===========  ==========================  ============
+Partition    4, ``scan_in[3:0]``         ``clk``
+Top          4, ``scan_in[3:0]``         ``clk``
+Top          1, ``scan_in[4]``           ``ring_clk``
+===========  ==========================  ============
+
+The flip-flops of the reset synchronisers stay outside the chains and are
+listed. The clock gates take ``scan_en`` as their test enable. The
+load-return stages and the ring forwarding stage are scanned like other
+flops.
+
+Cells and thresholds
+--------------------
+
+Flops and the clock tree use LVT. SLVT is used only where timing needs it, at
+most 35% of the cells at each level, and RVT is allowed off the critical
+paths. The memory views come from the installed kit through a build-time
+script that leaves out ``fakeram_256x128``. The kit gives the macros a typical
+timing view only (0.7 V, 25 C), so every timing figure on a path to or from a
+macro is an estimate.
+
+Power grid and IR drop
+----------------------
+
+The partition's grid has M1 and M2 rails and M5 straps, which reach the
+macros' M4 supply pins. The partition's supply pins are its M5 straps. The top
+has M6 and M7 straps that join them, and a mesh of M8 and M9 straps of 1.6 um
+or more, fed on M9 at the bump sites given in Integration notes, modelled as pad-wide
+feed points.
+
+The static IR-drop limit of 2.5% per rail is shared out because the drops of
+the levels add: 0.5% in the partition and 2.0% at the top. Each 256x64 macro
+is taken at 4 mW and each 128x64 at 2 mW. A partition's four macros then
+dissipate 16 mW over 10,650 um2, about 1.5 W/mm2 from the macros alone, so
+the top, which carries every partition's current from the bumps, takes the
+larger share. A short script adds the two drops per rail.
+
+Budgets to watch
+----------------
+
+* In the partition, the path from the head write through the check against
+  the ``sb_*`` copy and the grant to the select of the 256-bit RQ data and
+  address. Then the lanes' multiply and normalise stages, and RD to XB across
+  the spine.
+* At the top, the partition results over the partitions to the gather, the
+  staging macro read to ``m_axi_wdata`` and the ``sw_*`` pins to the input
+  register.
+* Each ``fakeram_256x64`` input has a 50 ps hold requirement. Hold buffers
+  (about five an input, about 1,400 per partition), scan hold buffers and
+  clock buffers come on top of the synthesised count.
+
+Verification
+------------
+
+The top testbench is self-checking and compares every pixel and every AXI beat
+with the reference model. Its AXI slave checks beat counts, WLAST,
+``m_axi_awvalid`` stability, 4 KB crossings and writes outside the surface.
+
+=================================  ================================================================
+Run                                What it checks
+=================================  ================================================================
+top +test=workload                 Full box RGBA8 tile with no writes, FIGUREs ``tile_cycles`` and
+                                   ``stream_cycles``, activity for power
+top +test=hazard                   Next-subpass writes to released and unreleased quads during a
+                                   resolve, a write in the command's cycle, a queued second
+                                   command followed by writes, error bit 1
+top +test=formats                  All four formats, a partial tile, a pitch that is not a power
+                                   of two, AXI back-pressure
+top +test=fp16                     Full FP16 tile with AXI back-pressure, no result FIFO overflow
+top +test=custom                   Custom filter, FIGURE ``custom_tile_cycles``, a weight write
+                                   during a resolve
+top +test=reset_core               Core reset mid-burst, mid register write and mid debug read,
+                                   an access in the first cycle after
+top +test=reset_ring               Ring reset mid access, an access in the first cycle after
+top +test=ring                     Busy answer, bad address, debug read during a resolve
+top +test=load_return              FIGURE ``lr_latency_cycles`` through a core reset
+top +test=power_on                 ``por_n`` with a random start, AXI outputs low, no control
+                                   output unknown after reset
+partition +test=stream             Sustained reads against the model, FIGURE
+                                   ``read_latency_cycles``
+partition +test=contention         Every wait bound under alternating writes and debug reads
+partition +test=specials           NaN, infinities, subnormals and overflow
+partition +test=reset              Reset in mid traffic, a request in the first cycle after
+make sim-lanes2                    The partition with ``LANES`` = 2 against the model
+make model                         The ordering models
+=================================  ================================================================
