@@ -4,6 +4,7 @@ module rslv_axi_master (
   input  logic         clk,
   input  logic         por_n,
   input  logic         rst_n,
+  input  logic         scan_en,
   output logic         drain_done,
 
   input  logic         tile_start,
@@ -257,15 +258,28 @@ module rslv_axi_master (
     end
   end
 
-  // A beat waiting in the skid register when the drain starts goes out empty too.
+  // A beat waiting in the skid register when the drain starts goes out empty too, also
+  // when it leaves in the first cycle of the reset.
+  logic w_skid_clk;
+
+  rslv_icg u_skid_gate (
+    .clk         (clk),
+    .enable      (w_new && !w_main_free),
+    .test_enable (scan_en),
+    .gated_clk   (w_skid_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (w_new && !w_main_free) begin
       w_skid_last <= (w_beat == 3'd7);
-      w_skid_data <= w_load ? beat_data : '0;
       w_skid_strobe <= w_load ? w_strobe : '0;
     end else if (!rst_n) begin
       w_skid_strobe <= '0;
     end
+  end
+
+  always_ff @(posedge w_skid_clk) begin
+    w_skid_data <= w_load ? beat_data : '0;
   end
 
   // data channel
@@ -277,15 +291,30 @@ module rslv_axi_master (
     end
   end
 
+  logic w_data_clk;
+
+  rslv_icg u_data_gate (
+    .clk         (clk),
+    .enable      (w_main_free && (w_skid_valid || w_new)),
+    .test_enable (scan_en),
+    .gated_clk   (w_data_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (w_main_free && w_skid_valid) begin
       m_axi_wlast <= w_skid_last;
-      m_axi_wdata <= w_skid_data;
-      m_axi_wstrb <= w_skid_strobe;
+      m_axi_wstrb <= rst_n ? w_skid_strobe : '0;
     end else if (w_main_free && w_new) begin
       m_axi_wlast <= (w_beat == 3'd7);
-      m_axi_wdata <= w_load ? beat_data : '0;
       m_axi_wstrb <= w_load ? w_strobe : '0;
+    end
+  end
+
+  always_ff @(posedge w_data_clk) begin
+    if (w_skid_valid) begin
+      m_axi_wdata <= w_skid_data;
+    end else begin
+      m_axi_wdata <= w_load ? beat_data : '0;
     end
   end
 

@@ -3,13 +3,13 @@
 module rslv_gather (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         tile_start,
   input  logic [1:0]   tile_filter,
   input  logic [1:0]   tile_format,
 
   input  logic [3:0]   res_valid,
-  input  logic [7:0]   res_pass,
   input  logic [255:0] res_data,
 
   output logic         quad_valid,
@@ -24,7 +24,6 @@ module rslv_gather (
   // tile, so a FIFO never holds more than 8 + 1 + 7 = 16 results.
   localparam int FIFO_DEPTH = 16;
   localparam int POINTER_BITS = $clog2(FIFO_DEPTH);
-  localparam int ENTRY_BITS = 2 + PIXEL_WIDTH;
 
   localparam int BOX_PASSES_PER_TILE = QUADS;
   localparam int CUSTOM_PASSES_PER_TILE = 4 * QUADS;
@@ -32,7 +31,6 @@ module rslv_gather (
 
   // register results at entry
   logic [BANKS-1:0] entry_valid;
-  logic [7:0] entry_pass;
   logic [255:0] entry_data;
 
   always_ff @(posedge clk) begin
@@ -44,25 +42,33 @@ module rslv_gather (
   end
 
   always_ff @(posedge clk) begin
-    entry_pass <= res_pass;
     entry_data <= res_data;
   end
 
-  // result FIFOs
+  // Result FIFOs, each entry behind its own clock gate. Results leave in request order, so
+  // the pass of a custom result follows from the count of aligned sets.
   logic pop;
   logic [BANKS-1:0] fifo_filled;
-  logic [1:0] head_pass [BANKS];
   logic [PIXEL_WIDTH-1:0] head_data [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_fifo
-    logic [ENTRY_BITS-1:0] storage [FIFO_DEPTH];
+    logic [PIXEL_WIDTH-1:0] storage [FIFO_DEPTH];
     logic [POINTER_BITS:0] write_pointer;
     logic [POINTER_BITS:0] read_pointer;
     logic [POINTER_BITS:0] occupancy;
 
-    always_ff @(posedge clk) begin
-      if (entry_valid[b]) begin
-        storage[write_pointer[POINTER_BITS-1:0]] <= {entry_pass[2*b +: 2], entry_data[PIXEL_WIDTH*b +: PIXEL_WIDTH]};
+    for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+      logic entry_clk;
+
+      rslv_icg u_gate (
+        .clk         (clk),
+        .enable      (entry_valid[b] && write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(e)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        storage[e] <= entry_data[PIXEL_WIDTH*b +: PIXEL_WIDTH];
       end
     end
 
@@ -82,7 +88,7 @@ module rslv_gather (
 
     assign occupancy = write_pointer - read_pointer;
     assign fifo_filled[b] = (write_pointer != read_pointer);
-    assign {head_pass[b], head_data[b]} = storage[read_pointer[POINTER_BITS-1:0]];
+    assign head_data[b] = storage[read_pointer[POINTER_BITS-1:0]];
 
     // check overflow
     always_ff @(posedge clk) begin
@@ -174,19 +180,23 @@ module rslv_gather (
   always_ff @(posedge clk) begin
     if (pop) begin
       aligned_custom <= head_custom;
-      aligned_pass <= head_pass[0];
+      aligned_pass <= pass_count[1:0];
       aligned_format <= head_format;
-      for (int b = 0; b < BANKS; b++) begin
-        aligned_data[PIXEL_WIDTH*b +: PIXEL_WIDTH] <= head_data[b];
-      end
     end
   end
 
-  // check passes agree
-  always_ff @(posedge clk) begin
-    if (rst_n && pop && head_custom) begin
-      assert (head_pass[1] == head_pass[0] && head_pass[2] == head_pass[0] && head_pass[3] == head_pass[0])
-        else $error("partition passes differ in one aligned set");
+  logic aligned_clk;
+
+  rslv_icg u_aligned_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (aligned_clk)
+  );
+
+  always_ff @(posedge aligned_clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      aligned_data[PIXEL_WIDTH*b +: PIXEL_WIDTH] <= head_data[b];
     end
   end
 
@@ -229,36 +239,43 @@ module rslv_gather (
     end
   end
 
-  // assemble the quad
+  // Pass the box quad straight from the aligned register. A custom quad is assembled from
+  // its first three passes and leaves with the lane result of the fourth.
   logic box_ready;
   logic pass_ready;
+  logic [PIXEL_WIDTH-1:0] assembled [3];
 
   assign box_ready = aligned_valid && !aligned_custom;
   assign pass_ready = lane_valid[5];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      quad_valid <= 1'b0;
-    end else begin
-      quad_valid <= box_ready || (pass_ready && lane_pass[5] == 2'd3);
+  for (genvar d = 0; d < 3; d++) begin : g_assemble
+    logic pixel_clk;
+
+    rslv_icg u_gate (
+      .clk         (clk),
+      .enable      (pass_ready && lane_pass[5] == 2'(d)),
+      .test_enable (scan_en),
+      .gated_clk   (pixel_clk)
+    );
+
+    always_ff @(posedge pixel_clk) begin
+      assembled[d] <= lane_result;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (box_ready) begin
-      quad_data <= aligned_data;
-      quad_format <= aligned_format;
-    end else if (pass_ready) begin
-      quad_data[PIXEL_WIDTH*lane_pass[5] +: PIXEL_WIDTH] <= lane_result;
-      quad_format <= lane_format[5];
-    end
-  end
+  assign quad_valid = box_ready || (pass_ready && lane_pass[5] == 2'd3);
+  // A custom pass leaves the lanes only while the aligned register still holds a custom set,
+  // so the select can come straight from that register.
+  assign quad_format = aligned_custom ? lane_format[5] : aligned_format;
+  assign quad_data = aligned_custom ? {lane_result, assembled[2], assembled[1], assembled[0]} : aligned_data;
 
   // check the output order
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(box_ready && pass_ready))
         else $error("box quad and custom pass meet at the output");
+      assert (!pass_ready || aligned_custom)
+        else $error("custom pass leaves while a box quad is aligned");
     end
   end
 

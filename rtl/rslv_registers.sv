@@ -270,16 +270,41 @@ module rslv_registers (
   always_ff @(posedge clk) begin
     if (weight_write) begin
       cfg_index <= programmed_address ? {3'b100, copy_address[1:0]} : {1'b0, copy_address[5:4], copy_address[1:0]};
-      cfg_data <= copy_data[15:0];
     end
   end
 
-  // weight copies for read-back, each behind its own clock gate
+  // Copy the weight once per partition, so that no data bit drives all 68 weight copies.
+  // Reset clears the copies, and the weights load the cleared value while reset lasts.
+  logic [15:0] weight_data [4];
+  logic        weight_written;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      weight_written <= 1'b0;
+    end else begin
+      weight_written <= weight_write;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_weight_data
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        weight_data[b] <= '0;
+      end else if (weight_write) begin
+        weight_data[b] <= copy_data[15:0];
+      end
+    end
+  end
+
+  assign cfg_data = weight_data[0];
+
+  // Load the read-back copies in the cycle after the write, from the partition's data copy.
+  // The copied address holds until the access is acknowledged.
   for (genvar s = 0; s < 4; s++) begin : g_programmed
     logic        gated_clk;
     logic        enable;
     logic [15:0] weight;
-    assign enable = reset || (weight_write && programmed_address && copy_address[1:0] == 2'(s));
+    assign enable = reset || (weight_written && programmed_address && copy_address[1:0] == 2'(s));
 
     rslv_icg u_gate (
       .clk         (clk),
@@ -289,7 +314,7 @@ module rslv_registers (
     );
 
     always_ff @(posedge gated_clk) begin
-      weight <= reset ? 16'd0 : copy_data[15:0];
+      weight <= weight_data[0];
     end
 
     assign programmed_weight[s] = weight;
@@ -299,7 +324,7 @@ module rslv_registers (
     logic        gated_clk;
     logic        enable;
     logic [15:0] weight;
-    assign enable = reset || (weight_write && !programmed_address && copy_address[5:0] == 6'(i));
+    assign enable = reset || (weight_written && !programmed_address && copy_address[5:0] == 6'(i));
 
     rslv_icg u_gate (
       .clk         (clk),
@@ -309,7 +334,7 @@ module rslv_registers (
     );
 
     always_ff @(posedge gated_clk) begin
-      weight <= reset ? 16'd0 : copy_data[15:0];
+      weight <= weight_data[(i / 4) % 4];
     end
 
     assign custom_weight[i] = weight;

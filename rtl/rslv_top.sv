@@ -443,11 +443,11 @@ module rslv_top (
   rslv_gather u_gather (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .tile_start  (tile_start),
     .tile_filter (tile_filter),
     .tile_format (tile_format),
     .res_valid   (res_valid),
-    .res_pass    (res_pass),
     .res_data    (res_data),
     .quad_valid  (gather_valid),
     .quad_format (gather_format),
@@ -458,6 +458,7 @@ module rslv_top (
   rslv_convert u_convert (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .in_valid  (gather_valid),
     .in_format (gather_format),
     .in_data   (gather_data),
@@ -470,6 +471,7 @@ module rslv_top (
   rslv_staging u_staging (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .room_available (room_available),
     .reserve        (reserve),
     .reserve_fp16   (reserve_fp16),
@@ -486,6 +488,7 @@ module rslv_top (
     .clk            (clk),
     .por_n          (axi_por_n),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .drain_done     (drain_done),
     .tile_start     (tile_start),
     .tile_width     (tile_width),
