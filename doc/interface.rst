@@ -293,9 +293,10 @@ Pixels at or beyond ``cmd_width`` are written with their strobe bits zero
 The master raises ``m_axi_awvalid`` for a burst no later than ``m_axi_wvalid``
 for its first beat, and keeps it high until it is accepted. Write data follow
 the address order. At most four bursts are outstanding without a response.
-``m_axi_bready`` is high while at least one burst has its address accepted
-and its response outstanding, also during the drain of a core reset (see
-`Resets`_), and low otherwise. A response other than OKAY sets bit 0 of ERROR and has no other
+``m_axi_bready`` is high from the cycle after an address handshake until the
+cycle of the response handshake of the last burst outstanding, also during the
+drain of a core reset (see `Resets`_), and low otherwise. It therefore never
+depends on ``m_axi_awready`` in the same cycle. A response other than OKAY sets bit 0 of ERROR and has no other
 effect.
 
 Register ring
