@@ -482,9 +482,8 @@ The head write is held, in one cycle and against the registered copy of
 
 ::
 
-   (sb_active && wr_epoch != sb_epoch && wr_quad >= sb_boundary)
-   || (sb_queued && wr_epoch != sb_queued_epoch
-       && !(sb_active && wr_epoch == sb_epoch))
+   sb_active && wr_epoch != sb_epoch
+   && (wr_quad >= sb_boundary || (sb_queued && wr_epoch != sb_queued_epoch))
 
 Epochs in flight span at most three values, so a different epoch means a later
 one. A write that is not held is released. Note that a write of the active
