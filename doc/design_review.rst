@@ -4,12 +4,19 @@ Design review
 The architecture of the resolve unit was reviewed before design work, by
 reviewers who had no part in it and worked concrete cases through it. A
 second review of the reset and ring plan followed. Every fix below is part of
-the specification. The status changes from planned to the run's result once
-the covering test or run has been made.
+the specification. The status gives the result of the covering test or run on
+the design as committed, or "not run".
+
+Every run of the top testbench except ``+test=load_return`` currently stops at
+the first tile, because ``m_axi_bready`` rises before the address of the
+burst is accepted. The run ``+test=reset_ring`` also failed earlier on two
+faults of its own: a busy answer after a ring reset, and a response to an
+access that a ring reset had cut. The fixes are in progress, and the rows
+that these runs cover are marked failing until they pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 16 6
+   :widths: 5 30 7 27 16 15
 
    * - ID
      - Failing case
@@ -21,137 +28,137 @@ the covering test or run has been made.
      - A write of subpass 2 to quad 50 passes a subpass-0 resolve at boundary 100 while a subpass-1 resolve is queued, and overwrites data that the queued resolve has not read. A write accepted just after a command can also reach its bank before the partition's scoreboard copy shows the command.
      - serious
      - Each write carries its epoch, one resolve is active and one queued, a write is held while an earlier-epoch resolve has not read its quad, the scoreboard changes in one register write, and no write of a new epoch is forwarded until the partitions' copies show its command.
-     - make model, and top testbench run +test=hazard
-     - planned
+     - make model, and top testbench run +test=hazard with ordering cases O1 to O9
+     - models pass (six planted faults caught), top run failing, fix in progress
    * - R2
      - A ring reset drops the request while the core serves a debug read, and the next request, a weight write, is acknowledged with the old read's data and never made. A core reset shorter than one ring cycle goes unseen.
      - serious
      - The core discards a result whose request fell, the ring side leaves reset waiting for the acknowledge to be low, the core reset is stretched until the ring side has seen it, and the held response data has no reset.
      - top testbench runs +test=reset_core and +test=reset_ring
-     - planned
+     - failing, fix in progress
    * - R3
      - A core reset after three of eight beats drops WVALID and a pending AWVALID, and L2 takes the next tile's beats into the old burst.
      - serious
      - The AXI master completes every addressed burst with zero strobes, keeps AWVALID until accepted, and collects every response before its own state resets.
      - top testbench run +test=reset_core
-     - planned
+     - failing, fix in progress
    * - R4
      - An FP16 resolve delivers a quad per cycle into a staging path that takes half a quad per cycle, and the result FIFOs overflow near the tenth quad. A 128-bit pixel pair does not fit one macro word and a 256-byte row needs two bursts.
      - serious
      - The sequencer issues an FP16 quad every second cycle, the two pixels of a pair go to opposite macros, and a row is written as two bursts.
-     - top testbench run +test=fp16
-     - planned
+     - top testbench run +test=fp16, and the result FIFO assertion
+     - failing, fix in progress
    * - R5
      - The load-return stages are reset with the core, so a ten-cycle core reset drops ten to twelve of the neighbour's transfers. ``sw_ready`` and ``cmd_ready`` still show 1 in the cycle in which the reset is asserted.
      - serious
      - The load-return and ring forwarding stages have no reset, and ``sw_ready`` and ``cmd_ready`` are gated by the synchronised reset after their registers.
      - top testbench runs +test=load_return and +test=reset_core
-     - planned
+     - load_return passes, reset_core failing, fix in progress
    * - R6
      - With registers in the side channels the read credit loop of P0 and P3 is five to six cycles against four entries, about 350 to 416 cycles a tile. A two-entry write queue allows 0.4 writes per cycle into a partition.
      - serious
      - No register on the request and credit paths, a read queue of eight and a write queue of four, and the four-cycle loops stated in the specification.
      - top testbench run +test=workload (FIGUREs stream_cycles and tile_cycles), and partition testbench run +test=stream
-     - planned
+     - partition run passes, top run failing, fix in progress
    * - R7
      - On a 1080 x 2340 RGBA8 surface with pitch 4320 a burst crosses a 4 KB boundary, and edge tiles write past the row and below the surface.
      - serious
      - ``cmd_width`` and ``cmd_height``, base and pitch in multiples of 128 bytes (256 for FP16), rows beyond the height skipped and pixels beyond the width written with zero strobes.
      - top testbench run +test=formats
-     - planned
+     - failing, fix in progress
    * - R8
      - With two lanes and one read per cycle, channels B and A of one pixel are overwritten by the next pixel in XB or reach LI in cycle 5. Three lanes are as slow as two.
      - serious
      - One read per channel group with the group in ``rq_group``, ``LANES`` of 2 or 4, and the placed count with hold, scan and clock buffers compared with 24,000.
-     - make sim-lanes2
-     - planned
+     - partition testbench with LANES = 2 (scripts/sim_lanes2.sh)
+     - pass, 4 of 4 runs
    * - R9
      - A central channel of 12 x 142 um with both staging macros leaves 594 um2 of cells at 52%, less than the sample-write skid and result FIFOs alone.
      - serious
      - Result FIFOs, conversion, load-return stages and ring node moved to the side channels and strips, the macros' pin side kept free, and the strips grow before any channel passes 12 um.
-     - flow run: first placement of the top with per-region utilization
-     - planned
+     - flow run: top placement with the utilization of each region (run 003)
+     - failing, every region above its utilization target
    * - R10
      - The macros alone give about 1.5 W/mm2, and the top-level drop with bumps 50 um apart reaches 1.3 to 2.7% against a 1.5% top share, while a partition uses about 0.2% of its 1.0%.
      - serious
      - Split changed to 0.5% in the partition and 2.0% at the top, bump sites and pad-wide feed points stated, M8 and M9 straps of 1.6 um or more.
      - flow run: IR drop at both levels, with the drops added per rail
-     - planned
+     - not run
    * - m1
      - Writes alternating between two partitions let a displaced resolve read and an aged write win in turn, so a ring read aged 16 cycles never wins during a resolve.
      - minor
      - The aged ring read ranks above the displaced resolve read.
      - partition testbench run +test=contention
-     - planned
+     - pass
    * - m2
      - A box filter gives 16384 for {+Inf, 1, 1, 1} and 0.5 for {+Inf, -Inf, 1, 1}, and subnormals are read with a hidden bit.
      - minor
      - IEEE 754 handling in the lanes and the adder tree, and defined conversion of NaN and infinities.
      - partition testbench run +test=specials
-     - planned
+     - pass
    * - m3
      - Counted from arrival a resolve read waits three cycles, and counted from the head a write waits two, so the bounds have no definition.
      - minor
      - Waits are counted from the head of the queue and, for a write, from its release.
      - partition testbench run +test=contention
-     - planned
+     - pass
    * - m4
      - A weight write during a resolve reaches the partitions a cycle apart and mixes old and new weights in one pass.
      - minor
      - Weight writes take effect only while no resolve is active or queued.
      - top testbench run +test=custom
-     - planned
+     - failing, fix in progress
    * - m5
      - Four passes per quad give about 1,055 cycles per custom RGBA8 tile.
      - minor
      - No change. Full rate would need four times the lanes, and the required rate and tile times apply to box and programmed filters. The specification states the custom rate.
      - top testbench run +test=custom (FIGURE custom_tile_cycles)
-     - planned
+     - failing, fix in progress
    * - m6
      - A partition outline of 68 x 142 um is smaller than its own area estimate of 10,100 um2.
      - minor
      - Figures recomputed to about 71 x 150 um.
-     - flow run: first floorplan utilization report
-     - planned
+     - flow run: partition placement (run 002)
+     - pass (run 002)
    * - m7
      - Registers in the side channels make the buses of P1 and P2 cross their partition twice, using about 94% of M6 over P1's west macros.
      - minor
      - No intermediate registers, and one shared write data bus.
      - flow run: global-route congestion of the top
-     - planned
+     - not run
    * - S1
      - At power-on the AXI master starts in a random state, and ``rst_n`` starts a drain that waits for responses that never come.
      - serious
      - ``por_n`` clears the master at once with AWVALID and WVALID low, without a drain.
      - top testbench run +test=power_on
-     - planned
+     - failing, fix in progress
    * - S2
      - ``m_axi_bready`` is gated off during the very reset in which the master must collect its responses, so the drain never ends.
      - serious
      - BREADY is driven by the master's own state, and the core reset is stretched until the drain ends.
      - top testbench run +test=reset_core
-     - planned
+     - failing, fix in progress
    * - S3
      - The asynchronously asserted reset is used as synchronous data by functional flops, ready gating and the drain request, and its assertion edge misses their timing.
      - serious
      - The synchroniser output passes two ordinary flops, and only their output is used for every functional reset, the ready gating and the drain request.
-     - top testbench run +test=reset_core
-     - planned
+     - top testbench run +test=reset_core, and partition testbench run +test=reset
+     - partition run passes, top run failing, fix in progress
    * - S4
      - Back-to-back resolves keep a weight write waiting, and with it every register access, without limit.
      - serious
      - ``cmd_ready`` is held low while a weight write is waiting, so the wait ends after the at most two resolves already accepted.
-     - top testbench run +test=custom
-     - planned
+     - top testbench runs +test=custom and +test=ring
+     - failing, fix in progress
    * - S5
      - The ring has no flow control, so a response collides with a forwarded packet, and two accesses to one node collide.
      - serious
      - Slotted ring, responses buffered until an empty slot passes, one access outstanding per node, and a busy answer in place.
      - top testbench run +test=ring
-     - planned
+     - failing, fix in progress
    * - S6
      - After a ring reset a new access overwrites the held data of an access that the core is still serving.
      - serious
      - The core copies address, data and direction into clk registers when it first sees the request and serves the access from that copy.
      - top testbench run +test=reset_ring
-     - planned
+     - failing, fix in progress

@@ -1,13 +1,13 @@
 Integration notes
 =================
 
-``rslv_top`` is one hard block per shader core, 310 x 155 um (estimate until
-the first placement), with its sample and command ports on the north edge,
-the L2 writeback and the register ring on the south edge, and the neighbour's
-load-return bus passing through from west to east. It contains four
-partitions ``rslv_bank`` and two staging macros, and is supplied through
-flip-chip bumps on M9. The ports and their behaviour are specified in
-Interface of the resolve unit.
+``rslv_top`` is one hard block per shader core, with its sample and command
+ports on the north edge, the L2 writeback and the register ring on the south
+edge, and the neighbour's load-return bus passing through from west to east.
+It contains four partitions ``rslv_bank`` and two staging macros, and is
+supplied through flip-chip bumps on M9. The ports and their behaviour are
+specified in Interface of the resolve unit, and the outline, estimated and as
+placed, in Specification of the resolve unit, section Floorplan.
 
 Ports by edge
 -------------
@@ -68,9 +68,10 @@ At power-on:
    them, because ``por_n`` abandons any bursts without a drain.
 2. Release ``por_n`` and ``rst_n`` together, and ``ring_rst_n`` in the same or
    a later cycle.
-3. The block is ready when ``sw_ready`` and ``cmd_ready`` rise. ``ring_clk``
-   must run until then, because the core reset ends only after the ring side
-   has seen it.
+3. The block is ready when ``sw_ready`` and ``cmd_ready`` rise, after the
+   minimum hold given in Interface of the resolve unit, section Resets.
+   ``ring_clk`` must run until then, because the core reset ends only after
+   the ring side has seen it.
 
 ``lr_out_valid`` comes from a register without reset, so the eastern
 neighbour must ignore it for the first two ``clk`` cycles after power-on.
@@ -111,7 +112,8 @@ M9. The sign-off IR-drop analysis models each pad as a pad-wide feed point.
 Item          Value
 ============  =========================================================
 Sites         6 x 3, at x = 30 + 50i um (i = 0 to 5) and y = 27.5 + 50j
-              um (j = 0 to 2) from the lower left corner of the outline
+              um (j = 0 to 2) from the lower left corner of the outline,
+              laid out for the estimated outline, not yet for the placed one
 Nets          VDD where i + j is even, VSS where it is odd (9 each)
 Pad           16 x 16 um on M9, centred on the site
 Mesh          M8 and M9 straps of 1.6 um or more, M6 and M7 straps down

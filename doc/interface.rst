@@ -256,7 +256,10 @@ therefore waits at the port until the active resolve has read every quad.
 
 A resolve stays active until every partition has granted all its reads (the
 boundary reaches 256). The queued resolve then becomes active. Its AXI writes
-may still overlap those of the previous tile, which are issued first.
+may still overlap those of the previous tile, which are issued first. At most
+two tiles are between their first read and their last write response, so the
+reads of a resolve also wait while two earlier tiles still wait for that
+response.
 
 Resolve k reads exactly the sample writes accepted before the cycle in which
 its command was accepted. A write accepted in the command's own cycle or later
@@ -464,9 +467,10 @@ From               To                 Cycle
 The partition testbench measures RQ to LI at the ports as the
 ``dbg_req_valid`` to ``dbg_rsp_valid`` latency in an idle partition minus 2,
 one cycle for the entry register and one for the grant into RQ, and reports it
-as FIGURE ``read_latency_cycles``. It must be 4. The ``rq_valid`` to
-``res_valid`` latency minus 8 (entry register, grant, five lane cycles and the
-result register) gives the same figure.
+as FIGURE ``read_latency_cycles``. It must be 4, and it measured 4 in the
+partition testbench run ``+test=stream``. The ``rq_valid`` to ``res_valid``
+latency minus 8 (entry register, grant, five lane cycles and the result
+register) gives the same figure.
 
 Writes
 ~~~~~~
@@ -515,9 +519,10 @@ cfg_index      Weight
 
 ``cfg_valid`` is separate for each partition, while ``cfg_index`` and
 ``cfg_data`` are shared. The top writes weights only while no resolve is
-active or queued, and raises ``cfg_valid`` no earlier than four cycles after
-the last ``rq_credit`` pulse of the resolves that use the old weights, so that
-their last reads have passed LI. Box reads use 16'h1000 and need no register.
+active or queued, and raises ``cfg_valid`` at least 15 cycles after the last
+read of the resolves that use the old weights has been granted, so that those
+reads have passed the lanes. Box reads use 16'h1000 and need no register.
+The reset clears every weight register to 0.
 
 Debug reads
 ~~~~~~~~~~~
@@ -543,7 +548,8 @@ One request is granted per cycle, by this fixed priority:
 A wait is counted from the cycle in which the request is at the head of its
 queue and, for a write, released. A released write waits at most 1 cycle, a
 resolve read at most 3 and a debug read at most 18. The RTL asserts each
-bound.
+bound. In the partition testbench run ``+test=contention`` the longest waits
+were 1, 3 and 17 cycles.
 
 Where requests meet
 -------------------
@@ -569,7 +575,7 @@ resolve                                        by the same rule as any write of 
 Two writes to one sample                       Applied in stream order.
 Second command while one is active             Queued. Its reads start after the active
                                                resolve has read every quad and every earlier
-                                               write has been written.
+                                               write has been written (see `Queueing`_).
 Third command                                  ``cmd_ready`` stays low until the active
                                                resolve has read every quad.
 Debug read during a resolve                    Granted within 18 cycles. It displaces at most
@@ -584,10 +590,10 @@ Weight write during a resolve                  The write waits until no resolve 
                                                reads of the two resolves already accepted,
                                                2 x 1,024 read cycles for custom filters at
                                                four lanes and twice that at two lanes, plus
-                                               a few cycles of pipeline. It waits longer
-                                               only while L2 withholds ``m_axi_wready`` and
-                                               the reads stall. Both resolves use the old
-                                               weights.
+                                               the hold given in `Weights`_. It waits longer
+                                               only while L2 holds back ``m_axi_wready`` or
+                                               write responses and the reads stall. Both
+                                               resolves use the old weights.
 Command and weight write reaching the core     The command counts as first and uses the old
 in one cycle                                   weights.
 Two ring accesses to this unit                 The second is answered busy in place while the
@@ -622,17 +628,17 @@ high keeps it high until accepted and is then completed the same way. The
 master collects every outstanding response, and only then resets its own
 state.
 
-The core reset is stretched until that drain has ended and the ring side has
-seen the reset through its own synchroniser. ``ring_clk`` must therefore run
-for a core reset to end. The core then leaves reset no earlier than the fourth
-rising edge of ``clk`` after ``rst_n`` rises. ``sw_ready`` and ``cmd_ready``
-rise in the first cycle after the reset ends, and a write or command offered
-in that cycle is accepted.
+The core reset lasts at least 64 cycles of ``clk`` after ``rst_n`` (or
+``por_n``) is released, and beyond that until the drain has ended and the
+ring side has acknowledged the reset through its own synchroniser.
+``ring_clk`` must therefore run for a core reset to end. ``sw_ready`` and
+``cmd_ready`` are high in the first cycle after the reset ends, and a write or
+command offered in that cycle is accepted.
 
-During a core reset the ring node answers every access to this unit with
-status in reset and keeps forwarding. An access that the core had not yet
-acknowledged when the ring side saw the reset is answered in reset. The
-load-return bus is not affected.
+During a core reset the ring node keeps forwarding. An access that was in
+flight to the core when the reset came gets a normal response from the
+response buffer, with status in reset. A new access to this unit is answered
+in reset in place.
 
 Power-on reset (por_n)
 ~~~~~~~~~~~~~~~~~~~~~~

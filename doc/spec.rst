@@ -11,9 +11,9 @@ a top ``rslv_top``.
 
 The ports, registers, handshakes and fixed latencies are specified in
 Interface of the resolve unit, and the chip-level view is in Integration
-notes. Figures marked as
-estimates come from the architecture and are replaced by those of the first
-synthesis and placement.
+notes. Figures marked as estimates come from the architecture. Measured
+figures name the testbench run or flow run that produced them, and the flow
+runs are recorded in ``runs/``.
 
 Requirements
 ------------
@@ -116,22 +116,46 @@ Levels and parameters
 =================  ==========================================================
 Item               Value
 =================  ==========================================================
-Top                ``rslv_top``, about 15,000 cells of its own and two
-                   ``fakeregfile_128x64``
-Partition          ``rslv_bank``, hardened, about 24,000 cells and four
-                   ``fakeram_256x64``, placed four times as ``u_bank0`` to
-                   ``u_bank3`` from west to east
-``LANES``          4 by default, or 2. Three lanes give no more throughput than
-                   two and are not allowed.
+Top                ``rslv_top``, with two ``fakeregfile_128x64``
+Partition          ``rslv_bank``, hardened, with four ``fakeram_256x64``,
+                   placed four times as ``u_bank0`` to ``u_bank3`` from west
+                   to east
+``LANES``          4, the default. The RTL also accepts 2. Three lanes give no
+                   more throughput than two and are not allowed.
 Clocks             ``clk`` 1.067 GHz (0.937 ns), ``ring_clk`` 125 MHz (8.0 ns)
 Modes              ``func``, and ``shift`` with both clocks at 10.0 ns
 Sign-off           ``signoff/rslv_bank.toml`` and ``signoff/rslv_top.toml``
 =================  ==========================================================
 
-Cells are counted at the first synthesis and the first placement, and
-``LANES`` is then set once to bring the placed partition nearest 24,000 cells.
-The placed count includes the macros' hold buffers, scan flops and clock
-buffers. The top instantiates the partition without parameter overrides.
+The top instantiates the partition without parameter overrides.
+
+Size
+~~~~
+
+The cell counts below are measured. The placed count of the partition
+includes scan flops, and after the clock tree also the clock buffers and the
+hold buffers at the macros' inputs. Taps and end caps are not counted.
+
+==========================  ============  ===================================
+Level and stage             Cells         Run
+==========================  ============  ===================================
+Partition, synthesis        23,466        003, ``LANES`` = 4
+Partition, synthesis        15,155        003, ``LANES`` = 2
+Partition, placed           24,221        002, detailed placement
+Partition, placed           25,551        004, after the clock tree
+Top's own logic, synthesis  46,786        003
+==========================  ============  ===================================
+
+``LANES`` stays at 4, because the placed partition is then nearest the
+planned 24,000 cells. At 2 lanes it would be far below that count and the
+tile times would double.
+
+The top's own logic is about three times the plan's estimate of 15,000 cells,
+and it also exceeds the sign-off size limit of 30,000. Most of the excess is
+in three places: the four constant-weight lanes of the custom adder tree
+(about 7,200 cells), the result FIFOs of the gather, and the twelve sRGB
+encoders of the conversion (R, G and B of four pixels). These figures are as
+measured and are not yet reduced.
 
 Partition
 ---------
@@ -196,21 +220,28 @@ Sequencer                  Starts a resolve when every earlier write has been gr
                            ``LANES`` = 2 and a quad every second cycle for FP16.
 Scoreboard                 Active epoch and boundary, queued epoch. Changed in one
                            register write and driven to the partitions from registers.
-Result FIFOs and gather    One FIFO per partition, as deep as the partitions can drift
-                           apart (the read-queue depth plus the write displacements),
-                           and the alignment of a quad's four results. In custom mode a
-                           4-input adder tree per channel.
+Result FIFOs and gather    One FIFO of 16 entries per partition, and the alignment of a
+                           quad's four results. In custom mode a 4-input adder tree per
+                           channel, built from ``rslv_lane`` with constant weights.
 Conversion                 Four pixels per cycle into the output format
 Staging buffer             Two ``fakeregfile_128x64`` behind ``rslv_rf_128x64``. The top
                            and bottom pixel pairs of a quad go to opposite macros by
                            quad parity (``p[1]``, bit 0 of the quad's x), so each beat
                            reads one half from each macro. In FP16 the two pixels of a
                            pair go to opposite macros.
-AXI4 write master          INCR bursts, drain on a core reset
+AXI4 write master          INCR bursts, at most four outstanding, drain on a core reset
 Ring node and registers    Slotted ring node on ``ring_clk``, four-phase handshake to
                            ``clk``, register file
 Load-return pipeline       Two register stages without reset
 =========================  ===========================================================
+
+A result FIFO must hold as many results as the partitions can drift apart,
+plus what arrives while the gather is not popping. A partition's granted reads
+lead the slowest partition's by at most the eight read credits, a result is
+popped one cycle after it is written, and pops pause for seven cycles when a
+custom tile is followed by a box or programmed tile. That gives 8 + 1 + 7 = 16
+entries. The RTL asserts that no FIFO overflows, and the fullest FIFO seen in
+the top testbench held 9 results.
 
 Arithmetic
 ----------
@@ -273,72 +304,80 @@ RGB10A2     R, G and B as round-half-even(v * 1023), A as
 FP16        The pixel unchanged, with no clamp
 ==========  ============================================================
 
-The sRGB table is generated by ``scripts/gen_srgb_table.py``, which fits a
-piecewise-linear table to the sRGB transfer function and fails when the
-largest error exceeds its bound, below 0.6 code. The RTL and the model both
-use the generated package, so the table is the definition.
+The sRGB encoder is a piecewise-linear table in ``rtl/rslv_srgb_pkg.sv``,
+generated by ``scripts/gen_srgb_table.py``. The RTL and the model both use the
+package, so the table is the definition.
+
+=======================  =====================================================
+Item                     Value
+=======================  =====================================================
+Segments                 128, indexed by bits [13:7] of the FP16 value
+                         (exponent [3:0] and the top three mantissa bits)
+Segment base             12 bits, an 8-bit code with 4 fraction bits
+Slope                    8 bits, applied to the remaining 7 mantissa bits
+Largest error            0.532 code against the sRGB curve (bound 0.54)
+Rounding                 119 of the 15,360 inputs from 0 to just below 1.0
+                         give a code other than the correctly rounded one
+=======================  =====================================================
+
+The generator fails when the largest error exceeds its bound, and
+``--check`` compares the committed package with a fresh one.
 
 Throughput and tile time
 ------------------------
 
 The tile time is counted for a box filter to RGBA8 with no sample writes and
 with ``m_axi_awready`` and ``m_axi_wready`` high. Cycle 0 is the cycle of the
-command handshake, and the table gives the cycle in which the first quad
-occupies each stage. The count is the plan's, stage by stage with the
-partition pipeline of Interface of the resolve unit, until the top testbench
-measures it.
+command handshake. The table gives the cycle in which the first quad reaches
+each stage, as measured in the top testbench run ``+test=workload`` with seed
+1.
 
 =========================================  ======
 Stage                                      Cycle
 =========================================  ======
-Command register                           1
-Drain check                                2
-Sequencer                                  3
-Broadcast register (``rq_valid``)          4
-Partition entry register and grant         5
-RQ                                         6
-LI                                         10
-Lane result                                15
-Result register (``res_valid``)            16
-Top gather                                 17
-Alignment and conversion                   18 to 20
-Staging write                              21
-Staging read                               22
-Staging read of the last quad (+255)       277
-Last beat of the last row (+8)             285
+Tile start, after the drain check          2
+First read request (``rq_valid``)          3
+First result (``res_valid``)               15
+Gather output                              18
+Conversion output and staging write        20
+First staging read                         29
+First W beat                               32
 =========================================  ======
 
-The last write beat thus leaves at about cycle 285 of the 299 allowed, a
-margin of 14 cycles. The write master starts the burst of row 0 once it can
-send all eight beats of the row without a gap, about eight cycles after the
-first quad is staged. From then on the W channel carries one beat per cycle
-while the sequencer streams, and the last row follows the last quad by eight
-beats.
+The read request to the result takes the twelve cycles of the partition
+pipeline given in Interface of the resolve unit. The staging buffer starts
+the top row of a row pair once nine of the pair's sixteen quads are written.
+From then on beat j of the row waits only for quads 2j and 2j + 1 (quad j in
+FP16). The quads arrive one per cycle (one every second cycle in FP16), so the
+beats of the row follow without a gap. The bottom row of the pair is read from
+the same quads once the top row is out. The W channel then carries one beat in
+every cycle to the end of the tile.
 
-The testbench reports these figures from its workload
-run:
+The plan estimated 284 cycles, with the first staging read in the cycle after
+the first staging write. The testbench reports these figures:
 
-=======================  ==================================================  ==============
-FIGURE                   Definition                                          Limit
-=======================  ==================================================  ==============
-``tile_cycles``          Cycle of the last W handshake of the tile minus     at most 299
-                         the cycle of the command handshake
-``stream_cycles``        Cycles from the first to the last W handshake of    at most 256
-                         the tile, both included
-``custom_tile_cycles``   As ``tile_cycles``, custom filter to RGBA8          reported
-``lr_latency_cycles``    Cycles from a transfer on ``lr_in_*`` to the same   exactly 2
+=======================  ==================================================  ==========  ========  =========================
+FIGURE                   Definition                                          Limit       Measured  Run
+=======================  ==================================================  ==========  ========  =========================
+``tile_cycles``          Cycle of the last W handshake of the tile minus     at most     287       ``+test=workload``, seed 1
+                         the cycle of the command handshake                  299
+``stream_cycles``        Cycles from the first to the last W handshake of    at most     256       ``+test=workload``, seed 1
+                         the tile, both included                             256
+``custom_tile_cycles``   As ``tile_cycles``, custom filter to RGBA8          reported    1,061     ``+test=custom``
+``lr_latency_cycles``    Cycles from a transfer on ``lr_in_*`` to the same   exactly 2   2         ``+test=load_return``
                          transfer on ``lr_out_*``, minimum and maximum
                          over every transfer, through a core reset
-=======================  ==================================================  ==============
+=======================  ==================================================  ==========  ========  =========================
 
 A full tile is 256 beats of 16 bytes, so ``stream_cycles`` is 256 exactly when
-the unit delivers four RGBA8 pixels in every cycle.
+the unit delivers four RGBA8 pixels in every cycle, and the W channel has no
+gap.
 
 Other cases follow from the request rate. FP16 output takes a quad every
 second cycle and 512 beats, so its streaming part is 512 cycles. A custom
-filter issues four requests per quad, 1,024 in all, and takes about 1,055
-cycles per RGBA8 tile (estimate). With ``LANES`` = 2 every request is issued
-twice, and the streaming part and tile times double.
+filter issues four requests per quad, 1,024 in all, which sets its tile time.
+With ``LANES`` = 2 every request is issued twice, and the streaming part and
+tile times double.
 
 Ordering
 --------
@@ -387,8 +426,26 @@ The central channel width is set by the staging macros: 8.36 um of macro and
 3.6 um kept free of cells on their pin side. The top's cells go where the data
 flow puts them, at no more than about 52% in any region. Where they do not
 fit, the strips grow and the outline with them, and no channel grows past
-12 um. The first synthesis and placement replace every figure in this
-section.
+12 um.
+
+As placed
+~~~~~~~~~
+
+The first placements replace the estimates above as follows.
+
+=================================  ==================  =========
+Item                               Value               Flow run
+=================================  ==================  =========
+Partition core                     82.13 x 147.69 um   002
+Partition utilization, placed      55.2%               002
+Top outline                        369 x 184 um        003
+Top regions, utilization           53.5 to 70.3%       003
+=================================  ==================  =========
+
+The partition's core is wider than estimated because its synthesized cells
+take about 3,400 um2. The top's outline grew with its own logic (see `Size`_),
+and every region of the top is still above the 52% target, the central
+channel and the south strip most of all.
 
 Regions
 ~~~~~~~
@@ -475,11 +532,15 @@ partitions' ``rst_n`` is the top's internal core reset, so they leave reset on
 the same edge as the logic that drives them. Functional registers reset
 synchronously, because no scan flop of the kit has an asynchronous reset.
 
-The core reset is stretched while the AXI master drains and until the ring
-side has seen it. The ring side's echo of the core reset comes from its
-synchroniser alone, with no reset, so a core reset also ends while the ring
-side is in reset. What each reset does at the ports is given in
-Interface of the resolve unit, section Resets.
+The core reset is stretched by a fixed hold count, while the AXI master
+drains, and until the ring side has seen it. The hold covers the few
+``ring_clk`` cycles that the ring node needs to see a reset and answer it, so
+that an acknowledge left from an earlier reset cannot release a short one. The
+ring side reports the reset as seen only once its request to the core is low.
+Its echo comes from its synchroniser, with no reset, so a core reset also ends
+while the ring side is in reset. What each reset does at the ports, and the
+length of the hold, are given in Interface of the resolve unit, section
+Resets.
 
 Test
 ----
@@ -546,7 +607,9 @@ Verification
 
 The top testbench is self-checking and compares every pixel and every AXI beat
 with the reference model. Its AXI slave checks beat counts, WLAST,
-``m_axi_awvalid`` stability, 4 KB crossings and writes outside the surface.
+``m_axi_awvalid`` stability, ``m_axi_bready``, 4 KB crossings and writes
+outside the surface. The results of these runs are kept in Design review,
+column Status.
 
 =================================  ================================================================
 Run                                What it checks
@@ -555,7 +618,8 @@ top +test=workload                 Full box RGBA8 tile with no writes, FIGUREs `
                                    ``stream_cycles``, activity for power
 top +test=hazard                   Next-subpass writes to released and unreleased quads during a
                                    resolve, a write in the command's cycle, a queued second
-                                   command followed by writes, error bit 1
+                                   command followed by writes, error bit 1, and the ordering
+                                   cases O1 to O9 of Ordering models
 top +test=formats                  All four formats, a partial tile, a pitch that is not a power
                                    of two, AXI back-pressure
 top +test=fp16                     Full FP16 tile with AXI back-pressure, no result FIFO overflow
@@ -573,6 +637,7 @@ partition +test=stream             Sustained reads against the model, FIGURE
 partition +test=contention         Every wait bound under alternating writes and debug reads
 partition +test=specials           NaN, infinities, subnormals and overflow
 partition +test=reset              Reset in mid traffic, a request in the first cycle after
-make sim-lanes2                    The partition with ``LANES`` = 2 against the model
-make model                         The ordering models
+make sim-lanes2                    The partition with ``LANES`` = 2 against the model, in the
+                                   runs stream, contention, specials and reset
+make model                         The ordering models, and that each planted fault is caught
 =================================  ================================================================
