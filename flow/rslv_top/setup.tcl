@@ -1,0 +1,43 @@
+# rslv_top settings
+
+# Design
+set design rslv_top
+set sdc constraints/rslv_top.func.sdc
+set macros {fakeregfile_128x64}
+set partition [file dirname $::env(RESULTS)]/rslv_bank
+set block_lefs [list $partition/rslv_bank.lef]
+set block_libs [list $partition/rslv_bank_slow.lib]
+
+# Floorplan: partitions in a row, channels between them, strips around
+set core_margin 1.08
+set target_utilization 0.52
+set aspect 2.0
+set side_channel 6.048
+set central_channel 12.042
+set macro_halo 0.54
+set pin_side 3.6
+
+# Layers
+set min_layer M2
+set max_layer M7
+
+# Pins by interface and edge, on the layers that cross the partitions
+set pin_layers_horizontal M6
+set pin_layers_vertical M7
+set pins_north {clk rst_n por_n sw_* cmd_* scan_*}
+set pins_south {m_axi_* ring_*}
+set pins_west {lr_in_*}
+set pins_east {lr_out_*}
+
+# Placement
+set place_density 0.60
+
+# Load-return stages at the bus's height, stage 1 in the west channel and
+# stage 2 in the east channel: region, half height in um, cell patterns
+set fences {
+  west_channel 25 {u_load_return.stage1_* u_load_return.u_stage1_gate.*}
+  east_channel 25 {u_load_return.stage2_* u_load_return.u_stage2_gate.*}
+}
+
+# Scan chains: clock root and chain index
+set scan_chains {{clk 0} {clk 1} {clk 2} {clk 3} {ring_clk 4}}

@@ -1,0 +1,13 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
+001,rslv_bank,synthesis,-0.015,,,,,6437.4,26744,working tree before 4998dd8
+001,rslv_bank,synthesis,0.003,,,,,6399.7,26397,working tree before 4998dd8
+001,rslv_bank LANES=2,synthesis,0.002,,,,,5287.5,18182,working tree before 4998dd8
+001,rslv_top,synthesis,0.000,,,,,8711.3,57476,working tree before 83461a0
+002,rslv_bank,detailed placement,0.025,0.000,-0.008,0.0998,,6691,24221,working tree after 05a1d76
+003,rslv_top,detailed placement,-0.217,-29.925,-0.007,,,,,working tree before 05a1d76
+003,rslv_top,detailed placement,-0.043,-1.247,-0.007,0.0953,,60628,61052,working tree after 05a1d76
+003,rslv_bank,synthesis,,,,,,6150.8,23466,working tree after 05a1d76
+003,rslv_bank LANES=2,synthesis,,,,,,5048.0,15155,working tree after 05a1d76
+003,rslv_top,synthesis,,,,,,7589.1,46786,working tree after 05a1d76
+004,rslv_bank,clock tree,0.018,0.000,0.005,,,6797,25551,working tree after 05a1d76
+004,rslv_top,clock tree,-0.220,-34.507,0.006,,,61341,67542,working tree after 05a1d76
