@@ -88,8 +88,18 @@ module rslv_axi_master (
     end
   end
 
+  // Arm the check once the master has been cleared. The flag starts clear even from a
+  // random start and drives nothing else, so synthesis drops it.
+  logic reset_applied = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (por_n && accept_tile) begin
+    if (clear) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (por_n && reset_applied && accept_tile) begin
       assert (queue_count != 2'd2 || w_tile_end)
         else $error("tile started with two tiles pending");
     end
@@ -300,8 +310,11 @@ module rslv_axi_master (
     .gated_clk   (w_data_clk)
   );
 
+  // Clear WLAST on power-on, so that no control output of the port is unknown after reset.
   always_ff @(posedge clk) begin
-    if (w_main_free && w_skid_valid) begin
+    if (!por_n) begin
+      m_axi_wlast <= 1'b0;
+    end else if (w_main_free && w_skid_valid) begin
       m_axi_wlast <= w_skid_last;
       m_axi_wstrb <= rst_n ? w_skid_strobe : '0;
     end else if (w_main_free && w_new) begin
@@ -322,10 +335,14 @@ module rslv_axi_master (
   logic [MAX_OUTSTANDING-1:0] b_last;
   logic [1:0] b_write_pointer;
   logic [1:0] b_read_pointer;
+  logic aw_taken;
   logic [2:0] outstanding_next;
 
+  // Count a burst from its address handshake, so that BREADY never rises while the
+  // address still waits for AWREADY.
+  assign aw_taken = m_axi_awvalid && m_axi_awready;
   assign b_taken = m_axi_bvalid && m_axi_bready;
-  assign outstanding_next = outstanding + 3'(aw_raise) - 3'(b_taken);
+  assign outstanding_next = outstanding + 3'(aw_taken) - 3'(b_taken);
 
   always_ff @(posedge clk) begin
     if (aw_raise) begin

@@ -262,10 +262,20 @@ module rslv_bank #(
   // tie off scan until the chains are stitched after synthesis
   assign scan_out = '0;
 
+  // Arm the checks once the reset has been seen low. The flag starts clear even from a
+  // random start and drives nothing else, so synthesis drops it.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // check that every read reaches the lane input stage four cycles after RQ, with
   // its owner tag and pass, and that the lanes are clocked while it is there
   property settled(condition);
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_applied)
       ($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, READ_LATENCY))
         |-> condition;
   endproperty
@@ -277,9 +287,9 @@ module rslv_bank #(
   assert property (settled(!li_resolve || (li_pass == $past(req_pass, READ_LATENCY)
                                            && li_group == $past(req_group, READ_LATENCY))))
     else $error("resolve read reached LI with another read's tag");
-  assert property (@(posedge clk) disable iff (!rst_n) !(li_resolve && dbg_rsp_valid))
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) !(li_resolve && dbg_rsp_valid))
     else $error("owner tags collide at LI");
-  assert property (@(posedge clk) disable iff (!rst_n) (xb_resolve || li_resolve) |-> lane_enable)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_applied) (xb_resolve || li_resolve) |-> lane_enable)
     else $error("lane clock stopped with a resolve read in flight");
 
 endmodule

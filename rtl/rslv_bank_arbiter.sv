@@ -240,9 +240,19 @@ module rslv_bank_arbiter
     end
   end
 
+  // Arm the checks once the reset has been seen low. The flag starts clear even from a
+  // random start and drives nothing else, so synthesis drops it.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // check the wait bounds and the request protocol
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_applied) begin
       assert (!(released && write_waited && !grant_write))
         else $error("released write waited more than 1 cycle");
       assert (!(read_valid && read_wait == 2'd3 && !grant_read))

@@ -102,9 +102,19 @@ module rslv_bank_queue #(
     end
   end
 
+  // Arm the checks once the reset has been seen low. The flag starts clear even from a
+  // random start and drives nothing else, so synthesis drops it.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // check the credit protocol
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_applied) begin
       assert (!(push && count == COUNT_BITS'(DEPTH) && !pop))
         else $error("queue overflow: push with all %0d entries taken", DEPTH);
       assert (!(pop && !head_valid))

@@ -52,6 +52,16 @@ module rslv_bank_result
 
   assign done = busy[LANE_LATENCY-1];
 
+  // Arm the checks once the reset has been seen low. The flag starts clear even from a
+  // random start and drives nothing else, so synthesis drops it.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // assemble the pixel
   if (LANES == 4) begin : g_full
     always_ff @(posedge clk) begin
@@ -102,7 +112,7 @@ module rslv_bank_result
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && done) begin
+      if (rst_n && reset_applied && done) begin
         assert (half_valid == done_group)
           else $error("channel group %0d out of order", done_group);
       end

@@ -45,6 +45,16 @@ module rslv_gather (
     entry_data <= res_data;
   end
 
+  // Arm the checks once the reset has been seen low. The flag starts clear even from a
+  // random start and drives nothing else, so synthesis drops it.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // Result FIFOs, each entry behind its own clock gate. Results leave in request order, so
   // the pass of a custom result follows from the count of aligned sets.
   logic pop;
@@ -92,7 +102,7 @@ module rslv_gather (
 
     // check overflow
     always_ff @(posedge clk) begin
-      if (rst_n && entry_valid[b] && !pop) begin
+      if (rst_n && reset_applied && entry_valid[b] && !pop) begin
         assert (occupancy < FIFO_DEPTH[POINTER_BITS:0])
           else $error("result FIFO %0d overflows", b);
       end
@@ -126,7 +136,7 @@ module rslv_gather (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && tile_start) begin
+    if (rst_n && reset_applied && tile_start) begin
       assert (tile_count != 2'd2 || tile_end)
         else $error("tile started with two tiles pending");
     end
@@ -210,7 +220,9 @@ module rslv_gather (
       assign values[FP16_BITS*b +: FP16_BITS] = aligned_data[PIXEL_WIDTH*b + FP16_BITS*c +: FP16_BITS];
     end
 
-    rslv_lane u_lane (
+    rslv_lane #(
+      .UNIT_WEIGHTS (1'b1)
+    ) u_lane (
       .clk     (clk),
       .values  (values),
       .weights ({BANKS{WEIGHT_ONE}}),
@@ -271,7 +283,7 @@ module rslv_gather (
 
   // check the output order
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_applied) begin
       assert (!(box_ready && pass_ready))
         else $error("box quad and custom pass meet at the output");
       assert (!pass_ready || aligned_custom)

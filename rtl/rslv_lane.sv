@@ -1,6 +1,8 @@
 // Weighted FP16 reduction lane
 
-module rslv_lane (
+module rslv_lane #(
+  parameter bit UNIT_WEIGHTS = 1'b0
+) (
   input  logic        clk,
   input  logic [63:0] values,
   input  logic [63:0] weights,
@@ -29,7 +31,15 @@ module rslv_lane (
 
   always_ff @(posedge clk) begin
     values_q <= values;
-    weights_q <= weights;
+  end
+
+  // Tie the weights to 1.0 for a plain sum, so that synthesis reduces the multipliers to wires.
+  if (UNIT_WEIGHTS) begin : g_unit_weights
+    assign weights_q = {SAMPLES{WEIGHT_ONE}};
+  end else begin : g_weights
+    always_ff @(posedge clk) begin
+      weights_q <= weights;
+    end
   end
 
   // decode samples

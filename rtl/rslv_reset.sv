@@ -89,12 +89,16 @@ module rslv_reset (
     ring_reset_q <= ring_request;
   end
 
-  // gate the ready outputs
+  // Only the second plain flop drives functional resets and ready gating, so that both the
+  // assertion and the release of the core reset fall on a clk edge.
   assign sw_ready = sw_ready_reg && core_running;
   assign cmd_ready = cmd_ready_reg && core_running;
 
   assign core_reset = !core_running;
   assign axi_por_n = !por_request;
-  assign ring_reset = ring_reset_q;
+
+  // Assert the ring reset from the first flop and release it from the second, so that it
+  // acts by the second edge and no response of an access that it cuts leaves after that.
+  assign ring_reset = ring_request || ring_reset_q;
 
 endmodule

@@ -106,7 +106,9 @@ module rslv_ring_node (
   assign for_node = header && full && !response && hops == 4'd0;
   assign passing = header && full && !response && hops != 4'd0;
   assign in_reset = ring_reset || core_in_reset;
-  assign busy = state != IDLE || response_valid;
+  // An access may be taken while the node still waits for a stale acknowledge to fall,
+  // so that an access in the first cycle after a ring reset is served.
+  assign busy = (state != IDLE && state != WAIT_ACK_LOW) || response_valid;
 
   // answer in place, take, or fill an empty slot
   always_comb begin
@@ -123,7 +125,9 @@ module rslv_ring_node (
 
   assign answer = for_node && answer_status != STATUS_OK;
   assign take = for_node && answer_status == STATUS_OK;
-  assign fill = header && !full && response_valid;
+  // Stop filling once the internal ring reset is up, because the reset clears the buffer
+  // on the next edge and the response belongs to an access that the reset cut.
+  assign fill = header && !full && response_valid && !ring_reset;
 
   always_comb begin
     header_out = ring_in_data;
@@ -186,7 +190,9 @@ module rslv_ring_node (
       end
       case (state)
         WAIT_ACK_LOW: begin
-          if (!acknowledged) begin
+          if (take) begin
+            state <= TAKEN;
+          end else if (!acknowledged) begin
             state <= IDLE;
           end
         end
@@ -199,8 +205,10 @@ module rslv_ring_node (
           state <= LOADED;
         end
         LOADED: begin
-          request <= 1'b1;
-          state <= REQUEST;
+          if (!acknowledged) begin
+            request <= 1'b1;
+            state <= REQUEST;
+          end
         end
         REQUEST: begin
           if (core_in_reset) begin

@@ -44,9 +44,19 @@ module rslv_staging (
     end
   end
 
+  // Arm the checks once the reset has been seen low. The flag starts clear even from a
+  // random start and drives nothing else, so synthesis drops it.
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // check FP16 quads are spaced
   always_ff @(posedge clk) begin
-    if (rst_n && quad_valid) begin
+    if (rst_n && reset_applied && quad_valid) begin
       assert (!second_half)
         else $error("quad arrives during the second half of an FP16 quad");
     end
@@ -209,7 +219,7 @@ module rslv_staging (
 
     // check no address is read as it is written
     always_ff @(posedge clk) begin
-      if (rst_n && write && read) begin
+      if (rst_n && reset_applied && write && read) begin
         assert (write_address[m] != read_address)
           else $error("macro %0d reads address %0d as it is written", m, read_address);
       end
@@ -274,7 +284,7 @@ module rslv_staging (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && reserve) begin
+    if (rst_n && reset_applied && reserve) begin
       assert (room_available)
         else $error("quad reserved without room");
     end

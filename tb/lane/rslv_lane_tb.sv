@@ -20,6 +20,18 @@ module rslv_lane_tb;
     .result(result)
   );
 
+  // plain-sum lane, as the top's adder tree uses it
+  logic [15:0] unit_result;
+
+  rslv_lane #(
+    .UNIT_WEIGHTS(1'b1)
+  ) unit_dut (
+    .clk(clk),
+    .values(values),
+    .weights(weights),
+    .result(unit_result)
+  );
+
   always #(PERIOD_NS / 2.0) clk = ~clk;
 
   // run settings
@@ -160,6 +172,13 @@ module rslv_lane_tb;
     cycle++;
     while (pending.size() > 0 && pending[0].cycle + LANE_LATENCY + 1 == cycle) begin
       entry = pending.pop_front();
+      if (fixed_weights && unit_result !== entry.expected) begin
+        failed++;
+        if (failed <= 20) begin
+          $display("FAIL %s: plain-sum lane, values %h result %h expected %h", entry.label,
+                   entry.values, unit_result, entry.expected);
+        end
+      end
       if (result === entry.expected) begin
         passed++;
       end else begin
