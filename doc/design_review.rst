@@ -7,12 +7,9 @@ second review of the reset and ring plan followed. Every fix below is part of
 the specification. The status gives the result of the covering test or run on
 the design as committed, or "not run".
 
-Every run of the top testbench except ``+test=load_return`` currently stops at
-the first tile, because ``m_axi_bready`` rises before the address of the
-burst is accepted. The run ``+test=reset_ring`` also failed earlier on two
-faults of its own: a busy answer after a ring reset, and a response to an
-access that a ring reset had cut. The fixes are in progress, and the rows
-that these runs cover are marked failing until they pass.
+The statuses below are from the top testbench at commit ba38689 (all ten runs
+passing for seeds 1 to 3 in Verilator, and in the four-state simulator), the
+partition testbench, the ordering models and the flow runs named.
 
 .. list-table::
    :header-rows: 1
@@ -29,43 +26,43 @@ that these runs cover are marked failing until they pass.
      - serious
      - Each write carries its epoch, one resolve is active and one queued, a write is held while an earlier-epoch resolve has not read its quad, the scoreboard changes in one register write, and no write of a new epoch is forwarded until the partitions' copies show its command.
      - make model, and top testbench run +test=hazard with ordering cases O1 to O9
-     - models pass (six planted faults caught), top run failing, fix in progress
+     - pass: models (six planted faults caught) and top run
    * - R2
      - A ring reset drops the request while the core serves a debug read, and the next request, a weight write, is acknowledged with the old read's data and never made. A core reset shorter than one ring cycle goes unseen.
      - serious
      - The core discards a result whose request fell, the ring side leaves reset waiting for the acknowledge to be low, the core reset is stretched until the ring side has seen it, and the held response data has no reset.
      - top testbench runs +test=reset_core and +test=reset_ring
-     - failing, fix in progress
+     - pass
    * - R3
      - A core reset after three of eight beats drops WVALID and a pending AWVALID, and L2 takes the next tile's beats into the old burst.
      - serious
      - The AXI master completes every addressed burst with zero strobes, keeps AWVALID until accepted, and collects every response before its own state resets.
      - top testbench run +test=reset_core
-     - failing, fix in progress
+     - pass
    * - R4
      - An FP16 resolve delivers a quad per cycle into a staging path that takes half a quad per cycle, and the result FIFOs overflow near the tenth quad. A 128-bit pixel pair does not fit one macro word and a 256-byte row needs two bursts.
      - serious
      - The sequencer issues an FP16 quad every second cycle, the two pixels of a pair go to opposite macros, and a row is written as two bursts.
      - top testbench run +test=fp16, and the result FIFO assertion
-     - failing, fix in progress
+     - pass
    * - R5
      - The load-return stages are reset with the core, so a ten-cycle core reset drops ten to twelve of the neighbour's transfers. ``sw_ready`` and ``cmd_ready`` still show 1 in the cycle in which the reset is asserted.
      - serious
      - The load-return and ring forwarding stages have no reset, and ``sw_ready`` and ``cmd_ready`` are gated by the synchronised reset after their registers.
      - top testbench runs +test=load_return and +test=reset_core
-     - load_return passes, reset_core failing, fix in progress
+     - pass
    * - R6
      - With registers in the side channels the read credit loop of P0 and P3 is five to six cycles against four entries, about 350 to 416 cycles a tile. A two-entry write queue allows 0.4 writes per cycle into a partition.
      - serious
      - No register on the request and credit paths, a read queue of eight and a write queue of four, and the four-cycle loops stated in the specification.
      - top testbench run +test=workload (FIGUREs stream_cycles and tile_cycles), and partition testbench run +test=stream
-     - partition run passes, top run failing, fix in progress
+     - pass: partition and top runs
    * - R7
      - On a 1080 x 2340 RGBA8 surface with pitch 4320 a burst crosses a 4 KB boundary, and edge tiles write past the row and below the surface.
      - serious
      - ``cmd_width`` and ``cmd_height``, base and pitch in multiples of 128 bytes (256 for FP16), rows beyond the height skipped and pixels beyond the width written with zero strobes.
      - top testbench run +test=formats
-     - failing, fix in progress
+     - pass
    * - R8
      - With two lanes and one read per cycle, channels B and A of one pixel are overwritten by the next pixel in XB or reach LI in cycle 5. Three lanes are as slow as two.
      - serious
@@ -107,13 +104,13 @@ that these runs cover are marked failing until they pass.
      - minor
      - Weight writes take effect only while no resolve is active or queued.
      - top testbench run +test=custom
-     - failing, fix in progress
+     - pass
    * - m5
      - Four passes per quad give about 1,055 cycles per custom RGBA8 tile.
      - minor
      - No change. Full rate would need four times the lanes, and the required rate and tile times apply to box and programmed filters. The specification states the custom rate.
      - top testbench run +test=custom (FIGURE custom_tile_cycles)
-     - failing, fix in progress
+     - pass
    * - m6
      - A partition outline of 68 x 142 um is smaller than its own area estimate of 10,100 um2.
      - minor
@@ -131,34 +128,34 @@ that these runs cover are marked failing until they pass.
      - serious
      - ``por_n`` clears the master at once with AWVALID and WVALID low, without a drain.
      - top testbench run +test=power_on
-     - failing, fix in progress
+     - pass
    * - S2
      - ``m_axi_bready`` is gated off during the very reset in which the master must collect its responses, so the drain never ends.
      - serious
      - BREADY is driven by the master's own state, and the core reset is stretched until the drain ends.
      - top testbench run +test=reset_core
-     - failing, fix in progress
+     - pass
    * - S3
      - The asynchronously asserted reset is used as synchronous data by functional flops, ready gating and the drain request, and its assertion edge misses their timing.
      - serious
      - The synchroniser output passes two ordinary flops, and only their output is used for every functional reset, the ready gating and the drain request.
      - top testbench run +test=reset_core, and partition testbench run +test=reset
-     - partition run passes, top run failing, fix in progress
+     - pass: partition and top runs
    * - S4
      - Back-to-back resolves keep a weight write waiting, and with it every register access, without limit.
      - serious
      - ``cmd_ready`` is held low while a weight write is waiting, so the wait ends after the at most two resolves already accepted.
      - top testbench runs +test=custom and +test=ring
-     - failing, fix in progress
+     - pass
    * - S5
      - The ring has no flow control, so a response collides with a forwarded packet, and two accesses to one node collide.
      - serious
      - Slotted ring, responses buffered until an empty slot passes, one access outstanding per node, and a busy answer in place.
      - top testbench run +test=ring
-     - failing, fix in progress
+     - pass
    * - S6
      - After a ring reset a new access overwrites the held data of an access that the core is still serving.
      - serious
      - The core copies address, data and direction into clk registers when it first sees the request and serves the access from that copy.
      - top testbench run +test=reset_ring
-     - failing, fix in progress
+     - pass
