@@ -18,8 +18,8 @@ OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 
 # Mutants join the bench checks once the testbenches pass
 MUTANTS ?= 0
-BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 comma := ,
+BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 .PHONY: all views synth synth-bank synth-bank-lanes2 synth-top FORCE
 all: synth clock-bank clock-top views-bank images
@@ -83,26 +83,29 @@ $(BANK)/4_detail.odb: $(BANK)/detail.stamp
 	$(call layout,rslv_bank,flow/common/detail.tcl,4_detail)
 
 floorplan-top: $(TOP)/2_floorplan.odb
+
+# The layout tool's own repair settings for the top, applied at the floorplan
+TOP_REPAIR_HOOK := tools/hooks/top_repair.tcl
 place-top: $(TOP)/4_detail.odb
 BANK_VIEWS := $(BANK)/rslv_bank.lef $(BANK)/rslv_bank_slow.lib
 $(BANK)/rslv_bank.lef: $(BANK)/4_detail.odb
 
 $(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(BANK_VIEWS) FORCE
-	@$(STAMP) $@ "" $(TOP)/1_synth.v $(BANK_VIEWS) $(FLOW_COMMON) flow/common/floorplan.tcl flow/common/scan_swap.tcl \
+	@$(STAMP) $@ "" $(TOP)/1_synth.v $(BANK_VIEWS) $(TOP_REPAIR_HOOK) $(FLOW_COMMON) flow/common/floorplan.tcl flow/common/scan_swap.tcl \
 	  flow/rslv_top/setup.tcl flow/rslv_top/floorplan.tcl flow/rslv_top/regions.tcl flow/rslv_top/pdn.tcl \
 	  constraints/rslv_top.func.sdc
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
-	$(call layout,rslv_top,flow/common/floorplan.tcl,2_floorplan)
+	$(call layout,rslv_top,flow/common/floorplan.tcl,2_floorplan,LAYOUT_HOOK=$(TOP_REPAIR_HOOK))
 
-$(TOP)/place.stamp: $(TOP)/2_floorplan.odb FORCE
-	@$(STAMP) $@ "" $< $(FLOW_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl flow/rslv_top/setup.tcl
+$(TOP)/place.stamp: $(TOP)/2_floorplan.odb $(BANK_VIEWS) FORCE
+	@$(STAMP) $@ "" $< $(BANK_VIEWS) $(FLOW_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl flow/rslv_top/setup.tcl
 
 $(TOP)/3_place.odb: $(TOP)/place.stamp
 	$(call layout,rslv_top,flow/common/place.tcl,3_place)
 
-$(TOP)/detail.stamp: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ "" $< $(FLOW_COMMON) flow/common/detail.tcl flow/rslv_top/setup.tcl flow/rslv_top/regions.tcl
+$(TOP)/detail.stamp: $(TOP)/3_place.odb $(BANK_VIEWS) FORCE
+	@$(STAMP) $@ "" $< $(BANK_VIEWS) $(FLOW_COMMON) flow/common/detail.tcl flow/rslv_top/setup.tcl flow/rslv_top/regions.tcl
 
 $(TOP)/4_detail.odb: $(TOP)/detail.stamp
 	$(call layout,rslv_top,flow/common/detail.tcl,4_detail)
@@ -146,7 +149,7 @@ early: early-bank early-top
 early-bank: $(BANK)/4_detail.odb
 	signoff run signoff/rslv_bank.toml --early $(BANK)/4_detail.def
 early-top: $(TOP)/4_detail.odb views-bank
-	signoff run signoff/rslv_top.toml --early $(TOP)/4_detail.def
+	signoff run signoff/rslv_top.toml -D build=$(BUILD) --early $(TOP)/4_detail.def
 
 bench: bench-bank bench-top
 bench-bank:
@@ -178,7 +181,7 @@ ci test:
 .PHONY: signoff
 signoff: clock-top images check-floorplan check-withdrawn xcheck sim-lanes2
 	signoff run signoff/rslv_bank.toml
-	signoff run signoff/rslv_top.toml
+	signoff run signoff/rslv_top.toml -D build=$(BUILD)
 
 FORCE:
 
@@ -193,16 +196,33 @@ $(BANK)/clock.stamp: $(BANK)/4_detail.odb FORCE
 $(BANK)/5_clock.odb: $(BANK)/clock.stamp
 	$(call layout,rslv_bank,flow/common/clock.tcl,5_clock)
 
-$(TOP)/clock.stamp: $(TOP)/4_detail.odb FORCE
-	@$(STAMP) $@ "" $< $(FLOW_COMMON) flow/common/clock.tcl flow/rslv_top/setup.tcl flow/rslv_top/clock.tcl
+# The top's hold is mended again at the fast corner, with the partitions'
+# fast view
+$(TOP)/clock.stamp: $(TOP)/4_detail.odb $(BANK_VIEWS) $(BANK)/rslv_bank_fast.lib FORCE
+	@$(STAMP) $@ "" $< $(BANK_VIEWS) $(BANK)/rslv_bank_fast.lib $(FLOW_COMMON) flow/common/clock.tcl \
+	  flow/rslv_top/setup.tcl flow/rslv_top/clock.tcl flow/rslv_top/hold.tcl
 
 $(TOP)/5_clock.odb: $(TOP)/clock.stamp
 	$(call layout,rslv_top,flow/common/clock.tcl,5_clock)
+	$(call layout,rslv_top,flow/rslv_top/hold.tcl,5_clock_fast,CORNER=FF)
 
-# Timing views of the partition, one session a corner. They come from the
-# placement until the top is balanced against the partition's own tree,
-# from then on from BANK_VIEW_STAGE=5_clock.
-BANK_VIEW_STAGE ?= 4_detail
+# Skew, insertion delay and slack of the top's clock tree at each corner
+.PHONY: clock-report-top
+clock-report-top: $(TOP)/5_clock.odb $(BANK)/rslv_bank_typical.lib $(BANK)/rslv_bank_fast.lib
+	$(call layout,rslv_top,scripts/clock_report.tcl,clocks_slow,START=5_clock CORNER=SS)
+	$(call layout,rslv_top,scripts/clock_report.tcl,clocks_typical,START=5_clock CORNER=TT)
+	$(call layout,rslv_top,scripts/clock_report.tcl,clocks_fast,START=5_clock CORNER=FF)
+	@for corner in slow typical fast; do echo "clock tree at the $$corner corner:"; cat $(TOP)/5_clock.clocks_$$corner.rpt; \
+	  grep -E "^worst slack|^tns" $(TOP)/clocks_$$corner.log; done
+
+# Static IR drop estimate of the top before routing, fed at the bumps
+.PHONY: ir-top
+ir-top: $(TOP)/5_clock.odb $(BANK)/rslv_bank_typical.lib
+	$(call layout,rslv_top,flow/rslv_top/ir.tcl,ir,START=5_clock CORNER=TT)
+
+# Timing views of the partition, one session a corner, from its clock tree,
+# so that the top is balanced against the partition's own insertion delay
+BANK_VIEW_STAGE ?= 5_clock
 BANK_VIEW_INPUTS := $(BANK)/$(BANK_VIEW_STAGE).odb flow/common/views.tcl constraints/rslv_bank.func.sdc
 $(BANK)/rslv_bank_slow.lib: $(BANK_VIEW_INPUTS)
 	$(call layout,rslv_bank,flow/common/views.tcl,views_slow,CORNER=SS ROLE=slow START=$(BANK_VIEW_STAGE))

@@ -11,3 +11,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 003,rslv_top,synthesis,,,,,,7589.1,46786,working tree after 05a1d76
 004,rslv_bank,clock tree,0.018,0.000,0.005,,,6797,25551,working tree after 05a1d76
 004,rslv_top,clock tree,-0.220,-34.507,0.006,,,61341,67542,working tree after 05a1d76
+006,rslv_top,synthesis,-0.108,-7.323,,,,6680.3,39724,working tree after ba38689
+006,rslv_top,detailed placement,-0.002,-0.002,-0.007,,,59730,53600,working tree after ba38689
+006,rslv_top,clock tree,-0.015,-0.015,0.005,,,60277,59398,working tree after ba38689
+006,rslv_top,global route trial,-0.020,-0.097,0.016,0,,,,working tree after ba38689
+006,rslv_top,detailed route trial,-0.015,-0.022,-0.011,0,0,61226,70624,working tree after ba38689

@@ -2,10 +2,16 @@
 include = "signoff/rslv_top.limits.toml"
 design = "designs/rslv_top.json"
 
+# Build folder and layout stage, so that a run can judge another build
+# (signoff run ... -D build=FOLDER -D stage=5_clock)
+[vars]
+build = "build"
+stage = "6_final"
+
 [files]
-synth = "build/rslv_top/1_synth.v"
-def = "build/rslv_top/6_final.def"
-gds = "build/rslv_top/6_final.gds"
+synth = "$build/rslv_top/1_synth.v"
+def = "$build/rslv_top/$stage.def"
+gds = "$build/rslv_top/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -17,20 +23,20 @@ sdc = ["constraints/rslv_top.shift.sdc"]
 
 [[macro]]
 name = "rslv_bank"
-lef = "build/rslv_bank/rslv_bank.lef"
-gds = "build/rslv_bank/6_final.gds"
-lib = { slow = "build/rslv_bank/rslv_bank_slow.lib", typical = "build/rslv_bank/rslv_bank_typical.lib", fast = "build/rslv_bank/rslv_bank_fast.lib" }
+lef = "$build/rslv_bank/rslv_bank.lef"
+gds = "$build/rslv_bank/6_final.gds"
+lib = { slow = "$build/rslv_bank/rslv_bank_slow.lib", typical = "$build/rslv_bank/rslv_bank_typical.lib", fast = "$build/rslv_bank/rslv_bank_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
-lef = "build/views/fakeram_256x64.lef"
-lib = { typical = "build/views/fakeram_256x64.lib" }
+lef = "$build/views/fakeram_256x64.lef"
+lib = { typical = "$build/views/fakeram_256x64.lib" }
 model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-lef = "build/views/fakeregfile_128x64.lef"
-lib = { typical = "build/views/fakeregfile_128x64.lib" }
+lef = "$build/views/fakeregfile_128x64.lef"
+lib = { typical = "$build/views/fakeregfile_128x64.lib" }
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[inserted]]

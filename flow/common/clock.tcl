@@ -20,9 +20,13 @@ flow_check_sdc $results/$stage.sdc.log
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-# Mend hold, the macros' 50 ps included, then setup, and legalize
+# Mend hold, the macros' 50 ps and the shift paths included, then setup in
+# the functional mode. Scan enable is held low for the setup repair, because
+# shift runs at 10 ns and its paths through the enable would otherwise take
+# the repair's effort at the core period.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement -verbose

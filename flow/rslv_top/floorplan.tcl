@@ -24,7 +24,14 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_growth [expr {$flops * ($site_width * 5) * $row_height}]
-set own_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
+
+# Size the top's own area for the placed cells at the target in the busiest
+# region, beside the staging macros and their pin side
+set rf_width 8.36
+set rf_height 33.6
+set placed_area [expr {($cell_area + $scan_growth) * $placement_growth * $region_spread}]
+set staging_area [expr {2 * $rf_height * ($rf_width + $pin_side)}]
+set own_area [expr {$placed_area / $target_utilization + $staging_area}]
 
 # Size the outline at the target aspect. With the core W x H, the die is
 # 2 H + 2 margins wide at 2:1, and the top's own area is W H less the four
@@ -41,8 +48,8 @@ set strip [expr {ceil(($core_height - $partition_height) / 2 / $row_height) * $r
 set core_height [expr {$partition_height + 2 * $strip}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "flow: own cells %.0f um2, scan growth %.0f um2, macros %.0f um2, own area %.0f um2 at %.0f%%" \
-  $cell_area $scan_growth $macro_area $own_area [expr {100 * $target_utilization}]]
+puts [format "flow: own cells %.0f um2, scan growth %.0f um2, placed estimate %.0f um2, macros %.0f um2, own area %.0f um2 for %.0f%% in the busiest region" \
+  $cell_area $scan_growth $placed_area $macro_area $own_area [expr {100 * $target_utilization}]]
 puts [format "flow: die %.2f x %.2f um, strips %.2f um, edges %.2f um" $die_width $die_height $strip $edge]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -67,17 +74,21 @@ puts "flow: placed [llength $banks] partitions"
 # the east partition, so that their pins face a strip kept free of cells
 source flow/rslv_top/regions.tcl
 lassign [dict get [top_regions] central_channel] channel_west channel_bottom channel_east
-set rf_width 8.36
-set rf_height 33.6
 set staging [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
   $inst getName
 }]]
 set rf_x [expr {floor(($channel_east - $rf_width) / $site_width) * $site_width}]
+
+# The clock pins sit at the north end of each macro, on the side kept free of
+# cells. Leave a few rows between the two macros, so that a clock buffer can
+# stand beside the lower macro's clocks instead of 33 um away in the strip.
+set staging_gap 2.7
 foreach name $staging level {0 1} {
-  set rf_y [expr {ceil(($channel_bottom + $level * $rf_height) / $row_height) * $row_height}]
+  set rf_y [expr {ceil(($channel_bottom + $level * ($rf_height + $staging_gap)) / $row_height) * $row_height}]
   place_macro -macro_name $name -location [list $rf_x $rf_y] -orientation R0
 }
+
 # Keep rows clear of the macros, and put taps in every row
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -132,3 +143,9 @@ place_block_pins [list \
   bottom [expr {$middle - 60}] [expr {$middle + 60}] $pins_south \
   left [expr {$height - 30}] [expr {$height + 30}] $pins_west \
   right [expr {$height - 30}] [expr {$height + 30}] $pins_east]
+
+# Apply the layout tool's own repair settings, which the database keeps for
+# the later stages, when the make include names them
+if {[info exists ::env(LAYOUT_HOOK)]} {
+  source $::env(LAYOUT_HOOK)
+}

@@ -8,14 +8,24 @@ set partition [file dirname $::env(RESULTS)]/rslv_bank
 set block_lefs [list $partition/rslv_bank.lef]
 set block_libs [list $partition/rslv_bank_slow.lib]
 
-# Floorplan: partitions in a row, channels between them, strips around
+# Floorplan: partitions in a row, channels between them, strips around.
+# The target is the limit for every region once placed. Placement adds
+# buffers, repairs and taps to the synthesized area, and the busiest region
+# is denser than the average, both as measured on an earlier placement of
+# the resynthesized top.
 set core_margin 1.08
 set target_utilization 0.52
+set placement_growth 1.25
+set region_spread 1.14
 set aspect 2.0
 set side_channel 6.048
-set central_channel 12.042
+set central_channel 11.988
 set macro_halo 0.54
 set pin_side 3.6
+
+# Power grid: flip-chip bumps on M9, VDD and VSS in a checkerboard
+set bump_pitch 50.0
+set pad_size 16.0
 
 # Layers
 set min_layer M2
@@ -29,8 +39,8 @@ set pins_south {m_axi_* ring_*}
 set pins_west {lr_in_*}
 set pins_east {lr_out_*}
 
-# Placement
-set place_density 0.60
+# Placement, at a density that leaves room in every region for the growth
+set place_density [expr {$target_utilization / $placement_growth}]
 
 # Load-return stages at the bus's height, stage 1 in the west channel and
 # stage 2 in the east channel: region, half height in um, cell patterns
