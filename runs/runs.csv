@@ -16,3 +16,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 006,rslv_top,clock tree,-0.015,-0.015,0.005,,,60277,59398,working tree after ba38689
 006,rslv_top,global route trial,-0.020,-0.097,0.016,0,,,,working tree after ba38689
 006,rslv_top,detailed route trial,-0.015,-0.022,-0.011,0,0,61226,70624,working tree after ba38689
+005,rslv_bank,routed and signed off,0.042,0.000,0.009,0,0,7030,27876,working tree after ba38689

@@ -60,6 +60,11 @@ lef = "build/views/fakeram_256x64.lef"
 lib = { typical = "build/views/fakeram_256x64.lib" }
 model = ["tb/models/fakeram_256x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["rq_group"]
+reason = "with the default of four lanes every read carries channel group 0, so the partition leaves the group unread; the port stays for the two-lane build"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -28,6 +28,16 @@ set pins_south {res_* dbg_rsp_* scan_out*}
 # Placement
 set place_density 0.62
 
+# Routing: global-route capacity cut per layer range, and the hold margin
+# kept on the global routes
+set route_adjustments {}
+set route_hold_margin 5
+
+# Fill: plain fillers of every threshold flavour, since a gap takes the
+# flavour of its neighbours, and no decaps, which can break spacing to the
+# wires over them once routed
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 # Abstract for the top, written after detailed placement
 set abstract 1
 
