@@ -179,7 +179,7 @@ ci test:
 # Full sign-off of every level, outside CI. The flow ends at the clock tree
 # for now, so the layout checks of the whole run fail until routing exists.
 .PHONY: signoff
-signoff: clock-top images check-floorplan check-withdrawn xcheck sim-lanes2
+signoff: clock-top images check-floorplan check-withdrawn xcheck sim-lanes2 own-checks
 	signoff run signoff/rslv_bank.toml
 	signoff run signoff/rslv_top.toml -D build=$(BUILD)
 

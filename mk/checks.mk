@@ -1,0 +1,57 @@
+# Checks of the project's own on the targets that sign-off does not measure
+
+# The partition comes from BUILD. The top may come from another build folder
+# (TOP_BUILD), together with the partition abstract that it was placed with.
+TOP_BUILD ?= $(BUILD)
+OWN_BANK := $(BUILD)/rslv_bank
+OWN_TOP := $(TOP_BUILD)/rslv_top
+OWN_TOP_BANK_LEF := $(TOP_BUILD)/rslv_bank/rslv_bank.lef
+OWN_OUT := $(BUILD)/ownchecks
+OWN_SIM_THREADS := 1
+OWN_KIT_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The latest stage of the top that exists
+OWN_TOP_NETLIST = $(lastword $(wildcard $(addprefix $(OWN_TOP)/,4_detail.v 5_clock.v 6_route.v 6_final.v)))
+OWN_TOP_DEF = $(lastword $(wildcard $(addprefix $(OWN_TOP)/,2_floorplan.def 3_place.def 4_detail.def 5_clock.def 6_route.def 6_final.def)))
+
+OWN_CHECKS := check-slvt check-channels check-utilization check-ir-sum scan-shift
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Keep the shared reader's bytecode out of the checkout
+check-channels check-utilization: export PYTHONDONTWRITEBYTECODE = 1
+
+check-slvt:
+	scripts/check_slvt.py --level rslv_bank "$(OWN_BANK)/6_final.v" --level rslv_top "$(OWN_TOP_NETLIST)"
+
+check-channels:
+	scripts/check_channels.py --def "$(OWN_TOP_DEF)" --lef $(OWN_TOP_BANK_LEF)
+
+# Starting utilization is judged at each floorplan, and the top's regions
+# after detailed placement. The later stages are only reported.
+check-utilization:
+	scripts/check_utilization.py \
+	  --lef $(OWN_KIT_LEFS) $(VIEWS)/fakeram_256x64.lef $(VIEWS)/fakeregfile_128x64.lef $(OWN_TOP_BANK_LEF) \
+	  --floorplan rslv_bank $(OWN_BANK)/2_floorplan.def --floorplan rslv_top $(OWN_TOP)/2_floorplan.def \
+	  $(foreach def,$(wildcard $(OWN_BANK)/6_final.def),--placed rslv_bank $(def)) \
+	  $(if $(OWN_TOP_DEF),--placed rslv_top $(OWN_TOP_DEF)) \
+	  --regions $(OWN_TOP)/4_detail.regions.rpt
+
+# The top's sign-off report gives its drop once the ir check has run there,
+# and its own estimate before routing stands in until then
+check-ir-sum:
+	scripts/check_ir_sum.py --partition-report $(BUILD)/signoff/rslv_bank/report.json \
+	  --top-report $(BUILD)/signoff/rslv_top/report.json --top-estimate $(OWN_TOP)/ir.log
+
+scan-shift:
+	THREADS=$(OWN_SIM_THREADS) scripts/scan_shift.sh $(OWN_BANK)/6_final.v $(OWN_BANK)/scan_chains.tsv $(OWN_OUT)/scan
+
+own-checks:
+	@passed=0; failed=0; missed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "own-checks: failed:$$missed"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
