@@ -6,7 +6,7 @@ module rslv_top_tb;
 
   import rslv_model_pkg::*;
 
-  localparam int MAX_RESOLVES = 24;
+  localparam int MAX_RESOLVES = 32;
   localparam int LR_HISTORY = 4096;
 
   // ring header fields
@@ -122,11 +122,16 @@ module rslv_top_tb;
     clk = 1'b0;
   end
 
+  // A stopped ring clock finishes its high phase and stays low.
+  bit ring_clock_stopped = 0;
+
   initial begin
     #(ring_phase_ns);
     forever begin
       #(ring_period_ns / 2.0);
-      ring_clk = ~ring_clk;
+      if (!ring_clock_stopped || ring_clk) begin
+        ring_clk = ~ring_clk;
+      end
     end
   end
 
@@ -272,6 +277,7 @@ module rslv_top_tb;
   int     b_delay = 0;
   int     slverr_burst = -1;
   int     slverr_sent = 0;
+  bit     b_hold = 0;
 
   logic         last_awvalid = 0;
   logic         last_awready = 0;
@@ -325,9 +331,11 @@ module rslv_top_tb;
       reset_low_edges++;
       reset_high_edges = 0;
 
-      // abandon the core state at the internal reset
+      // abandon the core state at the internal reset, which also clears the weights
       if (reset_low_edges == 2) begin
         abandon_resolves();
+        programmed_weights = '0;
+        custom_weights = '0;
       end
       if (!por_n && reset_low_edges >= 1) begin
         clear_axi_slave();
@@ -755,7 +763,7 @@ module rslv_top_tb;
       m_axi_bvalid = 1'b0;
       b_delay = $urandom_range(b_delay_max);
     end
-    eligible = b_count < aw_count && b_count < w_burst;
+    eligible = !b_hold && b_count < aw_count && b_count < w_burst;
     if (!m_axi_bvalid && eligible) begin
       if (b_delay == 0) begin
         m_axi_bvalid = 1'b1;
@@ -1274,6 +1282,8 @@ module rslv_top_tb;
     power_up(20);
     fill_tile(2'd0, 3);
     clocks(20);
+    epoch_drains();
+    queued_writes();
 
     // a write in the command's own cycle belongs to the next epoch
     note("command with a write to quad 0 in the same cycle");
@@ -1335,6 +1345,57 @@ module rslv_top_tb;
     ordering_cases();
     ring_expect(REG_ERROR, 32'h0, "no late subpass write");
     ring_expect(REG_WRITE_COUNT, 32'(write_total), "sample writes accepted");
+  endtask
+
+  // A burst into one partition just ahead of each command, one partition for each epoch
+  task automatic epoch_drains();
+    int index;
+    int epoch;
+
+    note("eight writes into one partition ahead of each of five commands");
+    command_after_writes = 1;
+    for (int k = 0; k < 5; k++) begin
+      epoch = resolve_total % 4;
+      for (int q = 0; q < 8; q++) begin
+        write_pixel(pixel_of_quad(8'(q), 2'(epoch)), 4'hF, 2'(epoch), random_samples(3));
+      end
+      issue(FILTER_BOX, FORMAT_RGBA8, 2'(epoch), 32, 32, 40'h00_2200_0000 + 40'(k) * 40'h1_0000, 16'd4096, index);
+      wait_commands();
+      if (resolves[index].accept_cycle != write_cycle_back(0) + 1) begin
+        fail("command not accepted in the cycle after the burst");
+      end
+      wait_resolve(index, 3000);
+    end
+    command_after_writes = 0;
+  endtask
+
+  // Writes two epochs ahead of the active resolve, to quads that it reads first, must wait
+  // for the queued resolve. The four partitions take turns, so each gets writes before the
+  // stream stalls on a held head.
+  task automatic queued_writes();
+    int first;
+    int second;
+    int third;
+    int first_write;
+
+    note("writes behind a queued resolve, to quads the active one has read");
+    issue(FILTER_BOX, FORMAT_RGBA8, 2'd1, 32, 32, 40'h00_2300_0000, 16'd4096, first);
+    issue(FILTER_BOX, FORMAT_FP16, 2'd2, 32, 32, 40'h00_2301_0000, 16'd8192, second);
+    wait_commands();
+    if (resolves[second].accept_cycle != resolves[first].accept_cycle + 1) begin
+      fail("the two commands were not accepted in consecutive cycles");
+    end
+    first_write = write_total;
+    for (int i = 0; i < 32; i++) begin
+      write_pixel(pixel_of_quad(8'(2 * (i / 4)), 2'(i)), 4'hF, 2'd3, random_samples(3));
+    end
+    wait_writes();
+    if (write_cycles[first_write + 15] > resolves[first].accept_cycle + 200) begin
+      fail("the first sixteen writes came too late to meet the queued resolve");
+    end
+    wait_resolve(second, 5000);
+    issue(FILTER_BOX, FORMAT_RGBA8, 2'd3, 32, 32, 40'h00_2302_0000, 16'd4096, third);
+    wait_resolve(third, 3000);
   endtask
 
   // Cycle of the n-th last accepted write
@@ -1415,17 +1476,20 @@ module rslv_top_tb;
     end
     wait_writes();
 
-    // O9 and O5: a held head with a stream into its partition behind it
-    note("ordering O9 and O5: sixteen writes behind a held write in partition 0");
-    issue(FILTER_BOX, FORMAT_RGBA8, 2'd2, 32, 32, 40'h00_2106_0000, 16'd4096, first);
-    wait_commands();
-    write_pixel(pixel_of_quad(8'd250, 2'd0), 4'hF, 2'd3, random_samples(3));
-    for (int q = 0; q < 16; q++) begin
-      write_pixel(pixel_of_quad(8'(20 + q), 2'd0), 4'hF, 2'd3, random_samples(3));
+    // O9 and O5: a held head with a stream into its partition behind it, in the first
+    // and the last partition
+    for (int bank = 0; bank < 4; bank += 3) begin
+      note($sformatf("ordering O9 and O5: sixteen writes behind a held write in partition %0d", bank));
+      issue(FILTER_BOX, FORMAT_RGBA8, 2'd2, 32, 32, 40'h00_2106_0000 + 40'(bank) * 40'h1_0000, 16'd4096, first);
+      wait_commands();
+      write_pixel(pixel_of_quad(8'd250, 2'(bank)), 4'hF, 2'd3, random_samples(3));
+      for (int q = 0; q < 16; q++) begin
+        write_pixel(pixel_of_quad(8'(20 + q), 2'(bank)), 4'hF, 2'd3, random_samples(3));
+      end
+      wait_writes();
+      issue(FILTER_BOX, FORMAT_RGBA8, 2'd3, 32, 32, 40'h00_2107_0000 + 40'(bank) * 40'h1_0000, 16'd4096, second);
+      wait_resolve(second, 5000);
     end
-    wait_writes();
-    issue(FILTER_BOX, FORMAT_RGBA8, 2'd3, 32, 32, 40'h00_2107_0000, 16'd4096, second);
-    wait_resolve(second, 5000);
 
     // O8: a debug read is not starved by a write stream to its partition
     note("ordering O8: debug read during writes at one per cycle to its partition");
@@ -1494,6 +1558,7 @@ module rslv_top_tb;
 
     power_up(20);
     fill_tile(2'd0, 3);
+    check_weight_registers();
 
     // Weights near 1/16 keep most results inside [0, 1].
     note("programming the custom weights");
@@ -1552,6 +1617,56 @@ module rslv_top_tb;
     if (programmed_weights[15:0] !== value) begin
       fail("programmed weight model not updated");
     end
+    check_weight_registers();
+
+    // Resolve to FP16, where the NaN of infinities of both signs differs from an infinity.
+    note("custom FP16 tile with special values");
+    fill_tile(2'd1, 20);
+    write_tree_infinities();
+    issue(FILTER_CUSTOM, FORMAT_FP16, 2'd1, 32, 32, 40'h03_0006_0000, 16'd8192, index);
+    wait_resolve(index, 4000);
+  endtask
+
+  // Read back every weight register against the model.
+  task automatic check_weight_registers();
+    logic [15:0] address;
+    logic [15:0] expected;
+    logic [31:0] data;
+
+    for (int i = 0; i < 68; i++) begin
+      address = (i < 4) ? REG_WEIGHT_P + 16'(i) : REG_WEIGHT_C + 16'(i - 4);
+      expected = (i < 4) ? programmed_weights[16*i +: 16] : custom_weights[16*(i-4) +: 16];
+      ring_read(address, data);
+      if (data !== {16'h0, expected}) begin
+        fail($sformatf("weight register %h reads %h, expected %h", address, data, expected));
+      end
+    end
+    note("all 68 weight registers read back");
+  endtask
+
+  // Put +Inf in one partition's pixel and -Inf in another's, for every ordered pair of
+  // partitions, so that the adder tree adds infinities of both signs in every pass.
+  task automatic write_tree_infinities();
+    int positive;
+    int negative;
+    logic [255:0] samples;
+
+    for (int b = 0; b < 4; b++) begin
+      for (int d = 0; d < 4; d++) begin
+        write_custom_weight(16 * d + 4 * b, 16'h0800);
+      end
+    end
+    for (int q = 0; q < 12; q++) begin
+      positive = q % 4;
+      negative = (positive + 1 + q / 4) % 4;
+      for (int b = 0; b < 4; b++) begin
+        samples = random_samples(0);
+        if (b == positive) samples[63:0] = {4{FP16_POSITIVE_INF}};
+        if (b == negative) samples[63:0] = {4{FP16_NEGATIVE_INF}};
+        write_pixel(pixel_of_quad(8'(q), 2'(b)), 4'hF, 2'd1, samples);
+      end
+    end
+    wait_writes();
   endtask
 
   task automatic test_reset_core();
@@ -1643,6 +1758,41 @@ module rslv_top_tb;
     debug_read_check(10'd77, 2);
 
     core_reset_sweep();
+
+    // A core reset while rows beyond the height are skipped still waits for the held responses.
+    note("core reset while skipping rows, with two responses held back");
+    for (int p = 0; p < 64; p++) begin
+      write_pixel(10'(p), 4'hF, 2'd1, random_samples(3));
+    end
+    wait_writes();
+    issue(FILTER_BOX, FORMAT_RGBA8, 2'd0, 32, 2, 40'h04_2000_0000, 16'd4096, first);
+    wait_commands();
+    b_hold = 1;
+    while (w_burst < burst_resolve.size()) begin
+      @(posedge clk);
+    end
+    clocks(20);
+    fork
+      core_reset_pulse(6);
+      begin
+        clocks(100);
+        b_hold = 0;
+      end
+    join
+    wait_ready(3000);
+
+    // The core reset lasts until the ring side has seen it, so it outlasts a stopped ring clock.
+    // Let the ring side see the end of the last reset first, whose echo would otherwise stay up.
+    note("core reset while the ring clock is stopped");
+    ring_clocks(8);
+    ring_clock_stopped = 1;
+    core_reset_pulse(8);
+    clocks(300);
+    if (!core_reset_open) begin
+      fail("the core left reset while the ring clock was stopped");
+    end
+    ring_clock_stopped = 0;
+    wait_ready(3000);
     clocks(20);
     print_lr_figure();
   endtask
@@ -2056,6 +2206,22 @@ module rslv_top_tb;
     ring_expect(REG_RESOLVE_COUNT, 32'(resolve_count_model), "resolves complete");
     ring_expect(REG_WRITE_COUNT, 32'd1025, "sample writes");
     ring_expect(REG_WEIGHT_P + 16'd2, 32'h0000_0C00, "weight written behind the resolves");
+
+    // A resolve counts once its last response has arrived.
+    note("resolve count while the last responses of a tile are held back");
+    issue(FILTER_BOX, FORMAT_RGBA8, 2'd2, 32, 32, 40'h06_0002_0000, 16'd4096, first);
+    wait_commands();
+    while (resolves[first].responses < resolves[first].bursts - 2) begin
+      @(posedge clk);
+    end
+    b_hold = 1;
+    while (w_burst < burst_resolve.size()) begin
+      @(posedge clk);
+    end
+    ring_expect(REG_RESOLVE_COUNT, 32'(resolve_count_model), "resolve count with responses held");
+    b_hold = 0;
+    wait_resolve(first, 3000);
+    ring_expect(REG_RESOLVE_COUNT, 32'(resolve_count_model), "resolve count after the responses");
   endtask
 
   task automatic test_load_return();
@@ -2120,6 +2286,8 @@ module rslv_top_tb;
 
   // Test selection
 
+  bit selected = 0;
+
   initial begin
     for (int p = 0; p < TILE_PIXELS; p++) begin
       write_epoch_index[p] = 0;
@@ -2130,22 +2298,29 @@ module rslv_top_tb;
     note($sformatf("test %s, seed %0d, clk %0.3f ns", test_name, seed, clk_period_ns));
 
     case (test_name)
-      "workload": test_workload();
-      "hazard": test_hazard();
-      "formats": test_formats();
-      "fp16": test_fp16();
-      "custom": test_custom();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "ring": test_ring();
-      "load_return": test_load_return();
-      "power_on": test_power_on();
+      "workload", "hazard", "formats", "fp16", "custom", "reset_core", "reset_ring", "ring", "load_return",
+      "power_on": selected = 1;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  end
 
+  task automatic finish_run();
     clocks(20);
     $display("BENCH PASS");
     $finish;
-  end
+  endtask
+
+  // Give every run a process of its own, so that the simulator compiles each one as a
+  // separate routine rather than one very large one.
+  initial begin wait (selected); if (test_name == "workload") begin test_workload(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "hazard") begin test_hazard(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "formats") begin test_formats(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "fp16") begin test_fp16(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "custom") begin test_custom(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "reset_core") begin test_reset_core(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "reset_ring") begin test_reset_ring(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "ring") begin test_ring(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "load_return") begin test_load_return(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "power_on") begin test_power_on(); finish_run(); end end
 
 endmodule

@@ -182,6 +182,7 @@ module rslv_bank_bench #(
   int active_resolve = -1;
   int queued_resolve = -1;
   int uncredited_by_epoch[int];
+  logic reads_paused = 1'b0;
 
   // memory model, in grant order and four cycles late for debug reads
   logic [63:0] memory_now[4][256];
@@ -607,9 +608,10 @@ module rslv_bank_bench #(
     active_resolve = -1;
     queued_resolve = -1;
 
-    // weight registers after a reset are not specified
+    // the reset clears every weight register to zero
     foreach (weight_known[i]) begin
-      weight_known[i] = 1'b0;
+      weight_value[i] = '0;
+      weight_known[i] = 1'b1;
     end
   endfunction
 
@@ -909,7 +911,7 @@ module rslv_bank_bench #(
     end
 
     // send a resolve read after every write of its epoch or earlier has been granted
-    if (active_resolve >= 0 && read_credits > 0 && at - last_cfg_cycle >= 1
+    if (active_resolve >= 0 && read_credits > 0 && at - last_cfg_cycle >= 1 && !reads_paused
         && resolves[active_resolve].reads_sent < resolves[active_resolve].reads_total
         && drained(active_resolve)) begin
       passes = (resolves[active_resolve].filter == FILTER_CUSTOM) ? 4 : 1;
@@ -1252,6 +1254,20 @@ module rslv_bank_bench #(
       end
     end
     wait_idle(40000);
+
+    // A read that reaches an empty queue after a pause is new, so a released write that
+    // arrives with it is granted first.
+    info("resolve reads paused, then a read and a released write together");
+    command(FILTER_BOX, 1'b0);
+    for (int i = 0; i < 4; i++) begin
+      wait_boundary(resolves.size() - 1, 40 + 40 * i);
+      reads_paused = 1'b1;
+      repeat (6) @(negedge clk);
+      write_sample(8'(i), 4'hF, random_samples());
+      reads_paused = 1'b0;
+      @(negedge clk);
+    end
+    wait_idle(5000);
     info($sformatf("largest waits: write %0d, resolve read %0d, debug read %0d cycles", max_write_wait,
                    max_read_wait, max_debug_wait));
     if (max_debug_wait < 16 || max_write_wait < 1 || max_read_wait < 1) begin
@@ -1363,6 +1379,13 @@ module rslv_bank_bench #(
     wait_reset_done();
     wait_idle(5000);
 
+    // weights cleared by the reset
+    info("reset, then programmed and custom resolves with the cleared weights");
+    reset_partition(4, 1'b1);
+    command(FILTER_PROGRAMMED, 1'b0);
+    command(FILTER_CUSTOM, 1'b0);
+    wait_idle(5000);
+
     // weight writes in the first cycles after, then a programmed resolve
     info("reset, then weight writes");
     reset_partition(4, 1'b1);
@@ -1376,8 +1399,8 @@ module rslv_bank_bench #(
     end
     command(FILTER_BOX, 1'b0);
     wait_idle(20000);
-    if (resets_seen != 5) begin
-      fail($sformatf("%0d resets were seen, 5 applied", resets_seen));
+    if (resets_seen != 6) begin
+      fail($sformatf("%0d resets were seen, 6 applied", resets_seen));
     end
   endtask
 
