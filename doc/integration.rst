@@ -111,10 +111,11 @@ M9. The sign-off IR-drop analysis models each pad as a pad-wide feed point.
 ============  =========================================================
 Item          Value
 ============  =========================================================
-Sites         6 x 3, at x = 30 + 50i um (i = 0 to 5) and y = 27.5 + 50j
-              um (j = 0 to 2) from the lower left corner of the outline,
-              laid out for the estimated outline, not yet for the placed one
-Nets          VDD where i + j is even, VSS where it is odd (9 each)
+Sites         As many as fit on the grid with a quarter pitch to spare
+              inside every edge, centred on the die. For the outline of
+              run 006 (378.2 x 189.3 um) that is 8 x 4 sites, the first at
+              (14.108, 19.635) um from the lower left corner of the die
+Nets          VDD and VSS alternate in a checkerboard (16 each)
 Pad           16 x 16 um on M9, centred on the site
 Mesh          M8 and M9 straps of 1.6 um or more, M6 and M7 straps down
               to the partitions' M5 straps
