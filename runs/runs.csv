@@ -17,3 +17,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 006,rslv_top,global route trial,-0.020,-0.097,0.016,0,,,,working tree after ba38689
 006,rslv_top,detailed route trial,-0.015,-0.022,-0.011,0,0,61226,70624,working tree after ba38689
 005,rslv_bank,routed and signed off,0.042,0.000,0.009,0,0,7030,27876,working tree after ba38689
+007,rslv_top,clock tree,0.003,0.000,0.005,,,,,working tree after 9787211
+007,rslv_top,global route,0.002,0.000,0.016,0,,,,working tree after 9787211
+007,rslv_top,detailed route,0.014,0.000,0.016,0,0,61590,,working tree after 9787211
+007,rslv_top,first ECO signed off,-0.004,-0.004,0.005,0,0,61828,76722,working tree after 9787211
+007,rslv_top,second ECO checked,0.015,0.000,0.005,0,0,61829,76722,working tree after 9787211

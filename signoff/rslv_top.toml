@@ -21,11 +21,12 @@ sdc = ["constraints/rslv_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/rslv_top.shift.sdc"]
 
+# The routed partition's hand-off views, with the GDS that its own sign-off passed
 [[macro]]
 name = "rslv_bank"
-lef = "$build/rslv_bank/rslv_bank.lef"
-gds = "$build/rslv_bank/6_final.gds"
-lib = { slow = "$build/rslv_bank/rslv_bank_slow.lib", typical = "$build/rslv_bank/rslv_bank_typical.lib", fast = "$build/rslv_bank/rslv_bank_fast.lib" }
+lef = "$build/rslv_bank/handoff/rslv_bank.lef"
+gds = "$build/rslv_bank/handoff/rslv_bank.gds"
+lib = { slow = "$build/rslv_bank/handoff/rslv_bank_slow.lib", typical = "$build/rslv_bank/handoff/rslv_bank_typical.lib", fast = "$build/rslv_bank/handoff/rslv_bank_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -72,3 +73,8 @@ what = "unread_input"
 names = ["cmd_base[0]", "cmd_base[1]", "cmd_base[2]", "cmd_base[3]", "cmd_base[4]", "cmd_base[5]", "cmd_base[6]",
          "cmd_pitch[0]", "cmd_pitch[1]", "cmd_pitch[2]", "cmd_pitch[3]", "cmd_pitch[4]", "cmd_pitch[5]", "cmd_pitch[6]"]
 reason = "base and pitch are multiples of 128 bytes, so their low seven bits are ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awburst", "m_axi_awlen", "m_axi_awsize"]
+reason = "every burst is an 8-beat INCR burst of 16-byte beats, so AWBURST, AWLEN and AWSIZE are tied"

@@ -26,6 +26,16 @@ foreach {layers share} $route_adjustments {
 global_route -congestion_report_file $results/6_1_global.congestion.rpt -verbose
 puts "flow: global route without overflow"
 
+# Hold scan enable low for setup where the level's settings ask for it.
+# Hold repair below still sees the shift paths. The partition leaves the
+# setting out and keeps the enable free throughout.
+if {![info exists route_functional_setup]} {
+  set route_functional_setup 0
+}
+if {$route_functional_setup} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Time on the global routes
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -36,7 +46,13 @@ report_tns
 global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap
+if {$route_functional_setup} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_timing -hold -hold_margin $route_hold_margin
+if {$route_functional_setup} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -4,7 +4,7 @@
 set design rslv_top
 set sdc constraints/rslv_top.func.sdc
 set macros {fakeregfile_128x64}
-set partition [file dirname $::env(RESULTS)]/rslv_bank
+set partition [file dirname $::env(RESULTS)]/rslv_bank/handoff
 set block_lefs [list $partition/rslv_bank.lef]
 set block_libs [list $partition/rslv_bank_slow.lib]
 
@@ -48,6 +48,21 @@ set fences {
   west_channel 25 {u_load_return.stage1_* u_load_return.u_stage1_gate.*}
   east_channel 25 {u_load_return.stage2_* u_load_return.u_stage2_gate.*}
 }
+
+# Routing: no global-route capacity cut, the hold margin kept on the global
+# routes, and setup repaired with scan enable low. The enable's paths time
+# at the 10 ns shift clock, and at the core period they would take the
+# repair's effort and fill the reports.
+set route_adjustments {}
+set route_hold_margin 5
+set route_functional_setup 1
+
+# Hold margin of the ECO on the routed database, at the fast corner
+set eco_hold_margin 5
+
+# Fill: plain fillers of every threshold flavour and no decaps, which can
+# break spacing to the wires over them
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Scan chains: clock root and chain index
 set scan_chains {{clk 0} {clk 1} {clk 2} {clk 3} {ring_clk 4}}
