@@ -87,7 +87,9 @@ floorplan-top: $(TOP)/2_floorplan.odb
 # The layout tool's own repair settings for the top, applied at the floorplan
 TOP_REPAIR_HOOK := tools/hooks/top_repair.tcl
 place-top: $(TOP)/4_detail.odb
-BANK_VIEWS := $(BANK)/rslv_bank.lef $(BANK)/rslv_bank_slow.lib
+# The top is laid out on the routed partition's hand-off abstract and views
+BANK_VIEWS := $(BANK)/handoff/rslv_bank.lef $(BANK)/handoff/rslv_bank_slow.lib
+$(BANK)/handoff/rslv_bank.lef: $(BANK)/6_final.odb
 $(BANK)/rslv_bank.lef: $(BANK)/4_detail.odb
 
 $(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(BANK_VIEWS) FORCE
@@ -148,7 +150,7 @@ sim-lanes2:
 early: early-bank early-top
 early-bank: $(BANK)/4_detail.odb
 	signoff run signoff/rslv_bank.toml --early $(BANK)/4_detail.def
-early-top: $(TOP)/4_detail.odb views-bank
+early-top: $(TOP)/4_detail.odb
 	signoff run signoff/rslv_top.toml -D build=$(BUILD) --early $(TOP)/4_detail.def
 
 bench: bench-bank bench-top
@@ -176,12 +178,15 @@ ci test:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Full sign-off of every level, outside CI. The flow ends at the clock tree
-# for now, so the layout checks of the whole run fail until routing exists.
+# Full sign-off of every level, outside CI: the partition is routed and
+# handed off first, since the top reads its routed views and GDS. The own
+# checks follow, because the IR-drop sum reads both sign-off reports.
 .PHONY: signoff
-signoff: clock-top images check-floorplan check-withdrawn xcheck sim-lanes2 own-checks
+signoff: handoff-bank gds-bank images check-floorplan check-withdrawn xcheck sim-lanes2
+	$(MAKE) --no-print-directory gds-top
 	signoff run signoff/rslv_bank.toml
 	signoff run signoff/rslv_top.toml -D build=$(BUILD)
+	$(MAKE) --no-print-directory own-checks
 
 FORCE:
 
@@ -198,8 +203,8 @@ $(BANK)/5_clock.odb: $(BANK)/clock.stamp
 
 # The top's hold is mended again at the fast corner, with the partitions'
 # fast view
-$(TOP)/clock.stamp: $(TOP)/4_detail.odb $(BANK_VIEWS) $(BANK)/rslv_bank_fast.lib FORCE
-	@$(STAMP) $@ "" $< $(BANK_VIEWS) $(BANK)/rslv_bank_fast.lib $(FLOW_COMMON) flow/common/clock.tcl \
+$(TOP)/clock.stamp: $(TOP)/4_detail.odb $(BANK_VIEWS) $(BANK)/handoff/rslv_bank_fast.lib FORCE
+	@$(STAMP) $@ "" $< $(BANK_VIEWS) $(BANK)/handoff/rslv_bank_fast.lib $(FLOW_COMMON) flow/common/clock.tcl \
 	  flow/rslv_top/setup.tcl flow/rslv_top/clock.tcl flow/rslv_top/hold.tcl
 
 $(TOP)/5_clock.odb: $(TOP)/clock.stamp
@@ -208,7 +213,7 @@ $(TOP)/5_clock.odb: $(TOP)/clock.stamp
 
 # Skew, insertion delay and slack of the top's clock tree at each corner
 .PHONY: clock-report-top
-clock-report-top: $(TOP)/5_clock.odb $(BANK)/rslv_bank_typical.lib $(BANK)/rslv_bank_fast.lib
+clock-report-top: $(TOP)/5_clock.odb $(BANK)/handoff/rslv_bank_typical.lib $(BANK)/handoff/rslv_bank_fast.lib
 	$(call layout,rslv_top,scripts/clock_report.tcl,clocks_slow,START=5_clock CORNER=SS)
 	$(call layout,rslv_top,scripts/clock_report.tcl,clocks_typical,START=5_clock CORNER=TT)
 	$(call layout,rslv_top,scripts/clock_report.tcl,clocks_fast,START=5_clock CORNER=FF)
