@@ -150,7 +150,7 @@ sim-lanes2:
 early: early-bank early-top
 early-bank: $(BANK)/4_detail.odb
 	signoff run signoff/rslv_bank.toml --early $(BANK)/4_detail.def
-early-top: $(TOP)/4_detail.odb
+early-top: $(TOP)/4_detail.odb $(BANK)/handoff/rslv_bank_typical.lib $(BANK)/handoff/rslv_bank_fast.lib
 	signoff run signoff/rslv_top.toml -D build=$(BUILD) --early $(TOP)/4_detail.def
 
 bench: bench-bank bench-top
