@@ -92,7 +92,7 @@ module rslv_convert (
         stage_word[i] <= PRODUCT_BITS'(value);
       end else if (in_format == FORMAT_SRGB8 && i % 4 != 3) begin
         stage_drop[i] <= value[4:0];
-        stage_word[i] <= PRODUCT_BITS'({SRGB_SLOPE[segment], SRGB_BASE[segment]});
+        stage_word[i] <= PRODUCT_BITS'({srgb_slope(segment), srgb_base(segment)});
       end else begin
         stage_drop[i] <= 5'd24 - exponent;
         stage_word[i] <= shifted - PRODUCT_BITS'(mantissa);

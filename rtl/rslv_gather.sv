@@ -62,7 +62,7 @@ module rslv_gather (
   logic [PIXEL_WIDTH-1:0] head_data [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_fifo
-    logic [PIXEL_WIDTH-1:0] storage [FIFO_DEPTH];
+    logic [FIFO_DEPTH-1:0][PIXEL_WIDTH-1:0] storage;
     logic [POINTER_BITS:0] write_pointer;
     logic [POINTER_BITS:0] read_pointer;
     logic [POINTER_BITS:0] occupancy;
@@ -255,7 +255,7 @@ module rslv_gather (
   // its first three passes and leaves with the lane result of the fourth.
   logic box_ready;
   logic pass_ready;
-  logic [PIXEL_WIDTH-1:0] assembled [3];
+  logic [2:0][PIXEL_WIDTH-1:0] assembled;
 
   assign box_ready = aligned_valid && !aligned_custom;
   assign pass_ready = lane_valid[5];

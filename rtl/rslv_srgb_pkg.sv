@@ -9,44 +9,274 @@ package rslv_srgb_pkg;
   localparam int SRGB_SLOPE_BITS = 8;
 
   // segment base, code with 4 fraction bits, indexed by {exponent[3:0], mantissa[9:7]}
-  localparam logic [11:0] SRGB_BASE [128] = '{
-    12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0,
-    12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0,
-    12'd6, 12'd7, 12'd8, 12'd9, 12'd10, 12'd10, 12'd11, 12'd12,
-    12'd13, 12'd14, 12'd16, 12'd18, 12'd19, 12'd21, 12'd22, 12'd24,
-    12'd26, 12'd29, 12'd32, 12'd35, 12'd37, 12'd42, 12'd45, 12'd48,
-    12'd49, 12'd58, 12'd64, 12'd71, 12'd77, 12'd84, 12'd90, 12'd97,
-    12'd103, 12'd116, 12'd128, 12'd139, 12'd154, 12'd167, 12'd181, 12'd190,
-    12'd205, 12'd225, 12'd244, 12'd263, 12'd284, 12'd298, 12'd312, 12'd328,
-    12'd346, 12'd374, 12'd401, 12'd429, 12'd451, 12'd473, 12'd495, 12'd517,
-    12'd537, 12'd575, 12'd611, 12'd645, 12'd676, 12'd707, 12'd737, 12'd764,
-    12'd791, 12'd843, 12'd890, 12'd935, 12'd978, 12'd1020, 12'd1058, 12'd1095,
-    12'd1132, 12'd1200, 12'd1264, 12'd1324, 12'd1381, 12'd1436, 12'd1488, 12'd1538,
-    12'd1586, 12'd1677, 12'd1762, 12'd1843, 12'd1918, 12'd1991, 12'd2061, 12'd2127,
-    12'd2192, 12'd2313, 12'd2427, 12'd2535, 12'd2636, 12'd2733, 12'd2826, 12'd2915,
-    12'd3002, 12'd3164, 12'd3315, 12'd3458, 12'd3594, 12'd3724, 12'd3847, 12'd3967,
-    12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0
-  };
+  function automatic logic [11:0] srgb_base(input logic [6:0] index);
+    case (index)
+      7'd0: srgb_base = 12'd0;
+      7'd1: srgb_base = 12'd0;
+      7'd2: srgb_base = 12'd0;
+      7'd3: srgb_base = 12'd0;
+      7'd4: srgb_base = 12'd0;
+      7'd5: srgb_base = 12'd0;
+      7'd6: srgb_base = 12'd0;
+      7'd7: srgb_base = 12'd0;
+      7'd8: srgb_base = 12'd0;
+      7'd9: srgb_base = 12'd0;
+      7'd10: srgb_base = 12'd0;
+      7'd11: srgb_base = 12'd0;
+      7'd12: srgb_base = 12'd0;
+      7'd13: srgb_base = 12'd0;
+      7'd14: srgb_base = 12'd0;
+      7'd15: srgb_base = 12'd0;
+      7'd16: srgb_base = 12'd6;
+      7'd17: srgb_base = 12'd7;
+      7'd18: srgb_base = 12'd8;
+      7'd19: srgb_base = 12'd9;
+      7'd20: srgb_base = 12'd10;
+      7'd21: srgb_base = 12'd10;
+      7'd22: srgb_base = 12'd11;
+      7'd23: srgb_base = 12'd12;
+      7'd24: srgb_base = 12'd13;
+      7'd25: srgb_base = 12'd14;
+      7'd26: srgb_base = 12'd16;
+      7'd27: srgb_base = 12'd18;
+      7'd28: srgb_base = 12'd19;
+      7'd29: srgb_base = 12'd21;
+      7'd30: srgb_base = 12'd22;
+      7'd31: srgb_base = 12'd24;
+      7'd32: srgb_base = 12'd26;
+      7'd33: srgb_base = 12'd29;
+      7'd34: srgb_base = 12'd32;
+      7'd35: srgb_base = 12'd35;
+      7'd36: srgb_base = 12'd37;
+      7'd37: srgb_base = 12'd42;
+      7'd38: srgb_base = 12'd45;
+      7'd39: srgb_base = 12'd48;
+      7'd40: srgb_base = 12'd49;
+      7'd41: srgb_base = 12'd58;
+      7'd42: srgb_base = 12'd64;
+      7'd43: srgb_base = 12'd71;
+      7'd44: srgb_base = 12'd77;
+      7'd45: srgb_base = 12'd84;
+      7'd46: srgb_base = 12'd90;
+      7'd47: srgb_base = 12'd97;
+      7'd48: srgb_base = 12'd103;
+      7'd49: srgb_base = 12'd116;
+      7'd50: srgb_base = 12'd128;
+      7'd51: srgb_base = 12'd139;
+      7'd52: srgb_base = 12'd154;
+      7'd53: srgb_base = 12'd167;
+      7'd54: srgb_base = 12'd181;
+      7'd55: srgb_base = 12'd190;
+      7'd56: srgb_base = 12'd205;
+      7'd57: srgb_base = 12'd225;
+      7'd58: srgb_base = 12'd244;
+      7'd59: srgb_base = 12'd263;
+      7'd60: srgb_base = 12'd284;
+      7'd61: srgb_base = 12'd298;
+      7'd62: srgb_base = 12'd312;
+      7'd63: srgb_base = 12'd328;
+      7'd64: srgb_base = 12'd346;
+      7'd65: srgb_base = 12'd374;
+      7'd66: srgb_base = 12'd401;
+      7'd67: srgb_base = 12'd429;
+      7'd68: srgb_base = 12'd451;
+      7'd69: srgb_base = 12'd473;
+      7'd70: srgb_base = 12'd495;
+      7'd71: srgb_base = 12'd517;
+      7'd72: srgb_base = 12'd537;
+      7'd73: srgb_base = 12'd575;
+      7'd74: srgb_base = 12'd611;
+      7'd75: srgb_base = 12'd645;
+      7'd76: srgb_base = 12'd676;
+      7'd77: srgb_base = 12'd707;
+      7'd78: srgb_base = 12'd737;
+      7'd79: srgb_base = 12'd764;
+      7'd80: srgb_base = 12'd791;
+      7'd81: srgb_base = 12'd843;
+      7'd82: srgb_base = 12'd890;
+      7'd83: srgb_base = 12'd935;
+      7'd84: srgb_base = 12'd978;
+      7'd85: srgb_base = 12'd1020;
+      7'd86: srgb_base = 12'd1058;
+      7'd87: srgb_base = 12'd1095;
+      7'd88: srgb_base = 12'd1132;
+      7'd89: srgb_base = 12'd1200;
+      7'd90: srgb_base = 12'd1264;
+      7'd91: srgb_base = 12'd1324;
+      7'd92: srgb_base = 12'd1381;
+      7'd93: srgb_base = 12'd1436;
+      7'd94: srgb_base = 12'd1488;
+      7'd95: srgb_base = 12'd1538;
+      7'd96: srgb_base = 12'd1586;
+      7'd97: srgb_base = 12'd1677;
+      7'd98: srgb_base = 12'd1762;
+      7'd99: srgb_base = 12'd1843;
+      7'd100: srgb_base = 12'd1918;
+      7'd101: srgb_base = 12'd1991;
+      7'd102: srgb_base = 12'd2061;
+      7'd103: srgb_base = 12'd2127;
+      7'd104: srgb_base = 12'd2192;
+      7'd105: srgb_base = 12'd2313;
+      7'd106: srgb_base = 12'd2427;
+      7'd107: srgb_base = 12'd2535;
+      7'd108: srgb_base = 12'd2636;
+      7'd109: srgb_base = 12'd2733;
+      7'd110: srgb_base = 12'd2826;
+      7'd111: srgb_base = 12'd2915;
+      7'd112: srgb_base = 12'd3002;
+      7'd113: srgb_base = 12'd3164;
+      7'd114: srgb_base = 12'd3315;
+      7'd115: srgb_base = 12'd3458;
+      7'd116: srgb_base = 12'd3594;
+      7'd117: srgb_base = 12'd3724;
+      7'd118: srgb_base = 12'd3847;
+      7'd119: srgb_base = 12'd3967;
+      7'd120: srgb_base = 12'd0;
+      7'd121: srgb_base = 12'd0;
+      7'd122: srgb_base = 12'd0;
+      7'd123: srgb_base = 12'd0;
+      7'd124: srgb_base = 12'd0;
+      7'd125: srgb_base = 12'd0;
+      7'd126: srgb_base = 12'd0;
+      7'd127: srgb_base = 12'd0;
+      default: srgb_base = 12'd0;
+    endcase
+  endfunction
 
   // segment rise over the whole segment, same units
-  localparam logic [7:0] SRGB_SLOPE [128] = '{
-    8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0,
-    8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0,
-    8'd1, 8'd1, 8'd1, 8'd1, 8'd1, 8'd1, 8'd1, 8'd1,
-    8'd2, 8'd2, 8'd2, 8'd2, 8'd2, 8'd2, 8'd2, 8'd2,
-    8'd3, 8'd3, 8'd3, 8'd3, 8'd7, 8'd3, 8'd3, 8'd3,
-    8'd10, 8'd6, 8'd6, 8'd5, 8'd6, 8'd6, 8'd6, 8'd6,
-    8'd12, 8'd12, 8'd14, 8'd16, 8'd13, 8'd16, 8'd8, 8'd13,
-    8'd18, 8'd18, 8'd20, 8'd18, 8'd14, 8'd17, 8'd19, 8'd18,
-    8'd28, 8'd28, 8'd26, 8'd20, 8'd22, 8'd23, 8'd22, 8'd17,
-    8'd38, 8'd36, 8'd34, 8'd31, 8'd32, 8'd30, 8'd27, 8'd28,
-    8'd52, 8'd47, 8'd46, 8'd44, 8'd41, 8'd38, 8'd38, 8'd37,
-    8'd68, 8'd64, 8'd60, 8'd57, 8'd55, 8'd51, 8'd49, 8'd47,
-    8'd91, 8'd85, 8'd81, 8'd76, 8'd74, 8'd70, 8'd67, 8'd65,
-    8'd120, 8'd114, 8'd108, 8'd101, 8'd98, 8'd93, 8'd89, 8'd85,
-    8'd161, 8'd151, 8'd144, 8'd136, 8'd130, 8'd123, 8'd119, 8'd113,
-    8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0, 8'd0
-  };
+  function automatic logic [7:0] srgb_slope(input logic [6:0] index);
+    case (index)
+      7'd0: srgb_slope = 8'd0;
+      7'd1: srgb_slope = 8'd0;
+      7'd2: srgb_slope = 8'd0;
+      7'd3: srgb_slope = 8'd0;
+      7'd4: srgb_slope = 8'd0;
+      7'd5: srgb_slope = 8'd0;
+      7'd6: srgb_slope = 8'd0;
+      7'd7: srgb_slope = 8'd0;
+      7'd8: srgb_slope = 8'd0;
+      7'd9: srgb_slope = 8'd0;
+      7'd10: srgb_slope = 8'd0;
+      7'd11: srgb_slope = 8'd0;
+      7'd12: srgb_slope = 8'd0;
+      7'd13: srgb_slope = 8'd0;
+      7'd14: srgb_slope = 8'd0;
+      7'd15: srgb_slope = 8'd0;
+      7'd16: srgb_slope = 8'd1;
+      7'd17: srgb_slope = 8'd1;
+      7'd18: srgb_slope = 8'd1;
+      7'd19: srgb_slope = 8'd1;
+      7'd20: srgb_slope = 8'd1;
+      7'd21: srgb_slope = 8'd1;
+      7'd22: srgb_slope = 8'd1;
+      7'd23: srgb_slope = 8'd1;
+      7'd24: srgb_slope = 8'd2;
+      7'd25: srgb_slope = 8'd2;
+      7'd26: srgb_slope = 8'd2;
+      7'd27: srgb_slope = 8'd2;
+      7'd28: srgb_slope = 8'd2;
+      7'd29: srgb_slope = 8'd2;
+      7'd30: srgb_slope = 8'd2;
+      7'd31: srgb_slope = 8'd2;
+      7'd32: srgb_slope = 8'd3;
+      7'd33: srgb_slope = 8'd3;
+      7'd34: srgb_slope = 8'd3;
+      7'd35: srgb_slope = 8'd3;
+      7'd36: srgb_slope = 8'd7;
+      7'd37: srgb_slope = 8'd3;
+      7'd38: srgb_slope = 8'd3;
+      7'd39: srgb_slope = 8'd3;
+      7'd40: srgb_slope = 8'd10;
+      7'd41: srgb_slope = 8'd6;
+      7'd42: srgb_slope = 8'd6;
+      7'd43: srgb_slope = 8'd5;
+      7'd44: srgb_slope = 8'd6;
+      7'd45: srgb_slope = 8'd6;
+      7'd46: srgb_slope = 8'd6;
+      7'd47: srgb_slope = 8'd6;
+      7'd48: srgb_slope = 8'd12;
+      7'd49: srgb_slope = 8'd12;
+      7'd50: srgb_slope = 8'd14;
+      7'd51: srgb_slope = 8'd16;
+      7'd52: srgb_slope = 8'd13;
+      7'd53: srgb_slope = 8'd16;
+      7'd54: srgb_slope = 8'd8;
+      7'd55: srgb_slope = 8'd13;
+      7'd56: srgb_slope = 8'd18;
+      7'd57: srgb_slope = 8'd18;
+      7'd58: srgb_slope = 8'd20;
+      7'd59: srgb_slope = 8'd18;
+      7'd60: srgb_slope = 8'd14;
+      7'd61: srgb_slope = 8'd17;
+      7'd62: srgb_slope = 8'd19;
+      7'd63: srgb_slope = 8'd18;
+      7'd64: srgb_slope = 8'd28;
+      7'd65: srgb_slope = 8'd28;
+      7'd66: srgb_slope = 8'd26;
+      7'd67: srgb_slope = 8'd20;
+      7'd68: srgb_slope = 8'd22;
+      7'd69: srgb_slope = 8'd23;
+      7'd70: srgb_slope = 8'd22;
+      7'd71: srgb_slope = 8'd17;
+      7'd72: srgb_slope = 8'd38;
+      7'd73: srgb_slope = 8'd36;
+      7'd74: srgb_slope = 8'd34;
+      7'd75: srgb_slope = 8'd31;
+      7'd76: srgb_slope = 8'd32;
+      7'd77: srgb_slope = 8'd30;
+      7'd78: srgb_slope = 8'd27;
+      7'd79: srgb_slope = 8'd28;
+      7'd80: srgb_slope = 8'd52;
+      7'd81: srgb_slope = 8'd47;
+      7'd82: srgb_slope = 8'd46;
+      7'd83: srgb_slope = 8'd44;
+      7'd84: srgb_slope = 8'd41;
+      7'd85: srgb_slope = 8'd38;
+      7'd86: srgb_slope = 8'd38;
+      7'd87: srgb_slope = 8'd37;
+      7'd88: srgb_slope = 8'd68;
+      7'd89: srgb_slope = 8'd64;
+      7'd90: srgb_slope = 8'd60;
+      7'd91: srgb_slope = 8'd57;
+      7'd92: srgb_slope = 8'd55;
+      7'd93: srgb_slope = 8'd51;
+      7'd94: srgb_slope = 8'd49;
+      7'd95: srgb_slope = 8'd47;
+      7'd96: srgb_slope = 8'd91;
+      7'd97: srgb_slope = 8'd85;
+      7'd98: srgb_slope = 8'd81;
+      7'd99: srgb_slope = 8'd76;
+      7'd100: srgb_slope = 8'd74;
+      7'd101: srgb_slope = 8'd70;
+      7'd102: srgb_slope = 8'd67;
+      7'd103: srgb_slope = 8'd65;
+      7'd104: srgb_slope = 8'd120;
+      7'd105: srgb_slope = 8'd114;
+      7'd106: srgb_slope = 8'd108;
+      7'd107: srgb_slope = 8'd101;
+      7'd108: srgb_slope = 8'd98;
+      7'd109: srgb_slope = 8'd93;
+      7'd110: srgb_slope = 8'd89;
+      7'd111: srgb_slope = 8'd85;
+      7'd112: srgb_slope = 8'd161;
+      7'd113: srgb_slope = 8'd151;
+      7'd114: srgb_slope = 8'd144;
+      7'd115: srgb_slope = 8'd136;
+      7'd116: srgb_slope = 8'd130;
+      7'd117: srgb_slope = 8'd123;
+      7'd118: srgb_slope = 8'd119;
+      7'd119: srgb_slope = 8'd113;
+      7'd120: srgb_slope = 8'd0;
+      7'd121: srgb_slope = 8'd0;
+      7'd122: srgb_slope = 8'd0;
+      7'd123: srgb_slope = 8'd0;
+      7'd124: srgb_slope = 8'd0;
+      7'd125: srgb_slope = 8'd0;
+      7'd126: srgb_slope = 8'd0;
+      7'd127: srgb_slope = 8'd0;
+      default: srgb_slope = 8'd0;
+    endcase
+  endfunction
 
   function automatic logic [7:0] srgb_encode(input logic [15:0] value);
     logic [SRGB_SEGMENT_BITS + 3:0] index;
@@ -54,26 +284,25 @@ package rslv_srgb_pkg;
     logic [SRGB_SLOPE_BITS + SRGB_REST_BITS - 1:0] product;
     logic [SRGB_BASE_BITS - 1:0] fixed;
 
-    // clamp NaN, negatives and values of 1.0 or more
-    if (value[14:10] == 5'h1F && value[9:0] != 10'd0) begin
-      return 8'd0;
-    end
-    if (value[15]) begin
-      return 8'd0;
-    end
-    if (value[14:10] >= 5'd15) begin
-      return 8'd255;
-    end
-
     // interpolate within the segment
     index = value[SRGB_REST_BITS + SRGB_SEGMENT_BITS + 3:SRGB_REST_BITS];
     rest = value[SRGB_REST_BITS - 1:0];
-    product = SRGB_SLOPE[index] * rest;
-    fixed = SRGB_BASE[index] + SRGB_BASE_BITS'(product >> SRGB_REST_BITS);
+    product = srgb_slope(index) * rest;
+    fixed = srgb_base(index) + SRGB_BASE_BITS'(product >> SRGB_REST_BITS);
 
     // round half up to the code, which the table keeps below 255.5
     fixed = fixed + SRGB_BASE_BITS'(1 << (SRGB_FRACTION_BITS - 1));
-    return fixed[SRGB_BASE_BITS - 1:SRGB_FRACTION_BITS];
+
+    // clamp NaN, negatives and values of 1.0 or more
+    if (value[14:10] == 5'h1F && value[9:0] != 10'd0) begin
+      srgb_encode = 8'd0;
+    end else if (value[15]) begin
+      srgb_encode = 8'd0;
+    end else if (value[14:10] >= 5'd15) begin
+      srgb_encode = 8'd255;
+    end else begin
+      srgb_encode = fixed[SRGB_BASE_BITS - 1:SRGB_FRACTION_BITS];
+    end
   endfunction
 
 endpackage

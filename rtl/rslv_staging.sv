@@ -227,7 +227,7 @@ module rslv_staging (
   end
 
   // output FIFO, each entry behind its own clock gate
-  logic [127:0] output_storage [OUTPUT_DEPTH];
+  logic [OUTPUT_DEPTH-1:0][127:0] output_storage;
   logic output_write_pointer;
   logic output_read_pointer;
 

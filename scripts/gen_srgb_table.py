@@ -135,14 +135,15 @@ def check_rules(bases, slopes):
     return failures
 
 
-def array_text(name, width, values):
-    lines = [f"  localparam logic [{width - 1}:0] {name} [{len(values)}] = '{{"]
-    for start in range(0, len(values), 8):
-        chunk = values[start:start + 8]
-        items = ", ".join(f"{width}'d{v}" for v in chunk)
-        comma = "," if start + 8 < len(values) else ""
-        lines.append(f"    {items}{comma}")
-    lines.append("  };")
+def case_text(name, width, values):
+    index_bits = (len(values) - 1).bit_length()
+    lines = [f"  function automatic logic [{width - 1}:0] {name}(input logic [{index_bits - 1}:0] index);"]
+    lines.append("    case (index)")
+    for index, value in enumerate(values):
+        lines.append(f"      {index_bits}'d{index}: {name} = {width}'d{value};")
+    lines.append(f"      default: {name} = {width}'d0;")
+    lines.append("    endcase")
+    lines.append("  endfunction")
     return "\n".join(lines)
 
 
@@ -159,10 +160,10 @@ package rslv_srgb_pkg;
   localparam int SRGB_SLOPE_BITS = {slope_bits};
 
   // segment base, code with {FRACTION_BITS} fraction bits, indexed by {{exponent[3:0], mantissa[9:{REST_BITS}]}}
-{array_text("SRGB_BASE", BASE_BITS, bases)}
+{case_text("srgb_base", BASE_BITS, bases)}
 
   // segment rise over the whole segment, same units
-{array_text("SRGB_SLOPE", slope_bits, slopes)}
+{case_text("srgb_slope", slope_bits, slopes)}
 
   function automatic logic [7:0] srgb_encode(input logic [15:0] value);
     logic [SRGB_SEGMENT_BITS + 3:0] index;
@@ -170,37 +171,40 @@ package rslv_srgb_pkg;
     logic [SRGB_SLOPE_BITS + SRGB_REST_BITS - 1:0] product;
     logic [SRGB_BASE_BITS - 1:0] fixed;
 
-    // clamp NaN, negatives and values of 1.0 or more
-    if (value[14:10] == 5'h1F && value[9:0] != 10'd0) begin
-      return 8'd0;
-    end
-    if (value[15]) begin
-      return 8'd0;
-    end
-    if (value[14:10] >= 5'd15) begin
-      return 8'd255;
-    end
-
     // interpolate within the segment
     index = value[SRGB_REST_BITS + SRGB_SEGMENT_BITS + 3:SRGB_REST_BITS];
     rest = value[SRGB_REST_BITS - 1:0];
-    product = SRGB_SLOPE[index] * rest;
-    fixed = SRGB_BASE[index] + SRGB_BASE_BITS'(product >> SRGB_REST_BITS);
+    product = srgb_slope(index) * rest;
+    fixed = srgb_base(index) + SRGB_BASE_BITS'(product >> SRGB_REST_BITS);
 
     // round half up to the code, which the table keeps below 255.5
     fixed = fixed + SRGB_BASE_BITS'(1 << (SRGB_FRACTION_BITS - 1));
-    return fixed[SRGB_BASE_BITS - 1:SRGB_FRACTION_BITS];
+
+    // clamp NaN, negatives and values of 1.0 or more
+    if (value[14:10] == 5'h1F && value[9:0] != 10'd0) begin
+      srgb_encode = 8'd0;
+    end else if (value[15]) begin
+      srgb_encode = 8'd0;
+    end else if (value[14:10] >= 5'd15) begin
+      srgb_encode = 8'd255;
+    end else begin
+      srgb_encode = fixed[SRGB_BASE_BITS - 1:SRGB_FRACTION_BITS];
+    end
   endfunction
 
 endpackage
 """
 
 
-def parse_array(text, name):
-    match = re.search(name + r" \[\d+\] = '\{(.*?)\};", text, re.S)
+def parse_case(text, name):
+    match = re.search(r"function automatic logic \[\d+:0\] " + name + r"\(.*?endfunction", text, re.S)
     if match is None:
         return None
-    return [int(v) for v in re.findall(r"'d(\d+)", match.group(1))]
+    entries = re.findall(r"(\d+)'d(\d+): " + name + r" = \d+'d(\d+);", match.group(0))
+    values = [int(v) for _, i, v in entries]
+    if [int(i) for _, i, _ in entries] != list(range(len(values))):
+        return None
+    return values
 
 
 def report(label, bases, slopes):
@@ -235,8 +239,8 @@ def main():
         print(f"FAIL: {args.output} is missing")
         return 1
     committed = args.output.read_text()
-    committed_bases = parse_array(committed, "SRGB_BASE")
-    committed_slopes = parse_array(committed, "SRGB_SLOPE")
+    committed_bases = parse_case(committed, "srgb_base")
+    committed_slopes = parse_case(committed, "srgb_slope")
     if committed_bases is None or committed_slopes is None or \
             len(committed_bases) != TABLE_SIZE or len(committed_slopes) != TABLE_SIZE:
         print(f"FAIL: {args.output} has no readable table")
