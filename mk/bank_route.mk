@@ -52,6 +52,7 @@ $(ROUTE_BANK)/6_final.gds: $(ROUTE_BANK)/6_final.odb $(ROUTE_BANK)/klayout.lyt
 	  -rd tech_file=$(ROUTE_BANK)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ROUTE_BANK)/6_final.gds.log 2>&1 || { tail -20 $(ROUTE_BANK)/6_final.gds.log; exit 1; }
 	@grep -E "ERROR|WARNING" $(ROUTE_BANK)/6_final.gds.log || true
+	klayout -zz -rd gds_file=$@ -r scripts/gds_fixed_time.py >> $(ROUTE_BANK)/6_final.gds.log 2>&1 || { tail -5 $(ROUTE_BANK)/6_final.gds.log; exit 1; }
 	@echo "gds: wrote $@"
 
 # Hand-off views: one session a corner for the timing views

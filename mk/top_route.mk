@@ -61,6 +61,7 @@ $(ROUTE_TOP)/6_final.gds: $(ROUTE_TOP)/6_final.odb $(ROUTE_TOP)/klayout.lyt $(TO
 	  -rd tech_file=$(ROUTE_TOP)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ROUTE_TOP)/6_final.gds.log 2>&1 || { tail -20 $(ROUTE_TOP)/6_final.gds.log; exit 1; }
 	@grep -E "ERROR|WARNING" $(ROUTE_TOP)/6_final.gds.log || true
+	klayout -zz -rd gds_file=$@ -r scripts/gds_fixed_time.py >> $(ROUTE_TOP)/6_final.gds.log 2>&1 || { tail -5 $(ROUTE_TOP)/6_final.gds.log; exit 1; }
 	@echo "gds: wrote $@"
 
 # Picture of the routed top, reduced for the README
