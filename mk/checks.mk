@@ -14,7 +14,7 @@ OWN_KIT_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t
 OWN_TOP_NETLIST = $(lastword $(wildcard $(addprefix $(OWN_TOP)/,4_detail.v 5_clock.v 6_route.v 6_final.v)))
 OWN_TOP_DEF = $(lastword $(wildcard $(addprefix $(OWN_TOP)/,2_floorplan.def 3_place.def 4_detail.def 5_clock.def 6_route.def 6_final.def)))
 
-OWN_CHECKS := check-slvt check-channels check-utilization check-ir-sum scan-shift
+OWN_CHECKS := check-slvt check-channels check-utilization check-ir-sum scan-shift scan-shift-top
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Keep the shared reader's bytecode out of the checkout
@@ -44,6 +44,11 @@ check-ir-sum:
 
 scan-shift:
 	THREADS=$(OWN_SIM_THREADS) scripts/scan_shift.sh $(OWN_BANK)/6_final.v $(OWN_BANK)/scan_chains.tsv $(OWN_OUT)/scan
+
+# The top runs with the partition netlist whose views it was laid out on
+scan-shift-top:
+	THREADS=$(OWN_SIM_THREADS) scripts/scan_shift_top.sh $(OWN_TOP)/6_final.v $(OWN_TOP)/scan_chains.tsv \
+	  $(TOP_BUILD)/rslv_bank/handoff/rslv_bank.v $(OWN_BANK)/scan_chains.tsv $(OWN_OUT)/scan_top
 
 own-checks:
 	@passed=0; failed=0; missed=""; \

@@ -116,6 +116,14 @@ foreach inst [$block getInsts] {
   set faces [pin_face $inst]
   verdict [expr {$orient eq $want && ($face eq "" || $faces eq $face)}] macros/[$inst getName] \
     "$master $orient, pins facing [join $faces]"
+
+  # the staging macros' pins are reached from M5, so their edge sits on its tracks
+  if {$master eq "fakeregfile_128x64"} {
+    set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+    set m5_pitch [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
+    set offset [expr {([$box xMin] - [lindex $m5_tracks 0]) % $m5_pitch}]
+    verdict [expr {$offset == 0}] macros/[$inst getName]/tracks "west edge $offset units off the M5 tracks"
+  }
 }
 
 # Keep-outs: no cell within a RAM's halo, none on the staging macros' pin side
@@ -208,9 +216,11 @@ foreach inst [$block getInsts] {
   }
 }
 # Find the scan input a net reaches, through the buffers that repair added
+# and through a partition from its scan input to the scan output of the same
+# bit. Each partition passed on the way is noted in ::passed.
 proc next_scan_input {net} {
   set nets [list $net]
-  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -219,6 +229,14 @@ proc next_scan_input {net} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI"} {
           return $inst
+        }
+        if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+          set output [[$inst findITerm "scan_out\[$bit\]"] getNet]
+          if {$output ne "NULL"} {
+            lappend ::passed "[$inst getName]/$bit"
+            lappend further $output
+          }
+          continue
         }
         if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $pin eq "A"} {
           set output [[$inst findITerm Y] getNet]
@@ -254,8 +272,21 @@ proc reaches_port {net port_net} {
   return 0
 }
 
+# Count the partitions' chains, each a scan input pin of a partition that is connected
+set partition_chains 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^scan_in\[\d+\]$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      incr partition_chains
+    }
+  }
+}
+
+set passed_all {}
 foreach chain [expr {$placed ? $scan_chains : {}}] {
   lassign $chain root index
+  set ::passed {}
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set flops {}
   set roots {}
@@ -269,15 +300,19 @@ foreach chain [expr {$placed ? $scan_chains : {}}] {
   }
   set last [lindex $flops end]
   set reaches [expr {$net ne "NULL" && [reaches_port $net [[$block findBTerm "scan_out\[$index\]"] getNet]]}]
-  set ends_on_sync [expr {$last ne "" && [string match *stage1* [$last getName]]}]
+  set ends_on_sync [expr {$last ne "" && [string match *_sync.stage1* [$last getName]]}]
   verdict [expr {$reaches && [dict keys $roots] eq $root && !$ends_on_sync && [llength $flops] > 0}] chains/$index \
-    "[llength $flops] flops on [dict keys $roots], reaches scan_out\[$index\] $reaches, ends on a synchroniser's first stage $ends_on_sync"
+    "[llength $flops] flops on [dict keys $roots] after [llength $::passed] partition chains, reaches scan_out\[$index\] $reaches, ends on a synchroniser's first stage $ends_on_sync"
+  lappend passed_all {*}$::passed
   foreach inst $flops {
     dict incr chained [$inst getName]
   }
 }
 if {$placed} {
   verdict [expr {[dict size $chained] == $scan_flops}] chains/coverage "[dict size $chained] of $scan_flops scan flops in a chain"
+  set passed_partitions [llength [lsort -unique $passed_all]]
+  verdict [expr {$passed_partitions == $partition_chains}] chains/partitions \
+    "$passed_partitions of $partition_chains partition chains on a chain from a scan input"
 }
 
 if {$failures} {

@@ -56,7 +56,44 @@ proc drive_port {block port net} {
   }
 }
 
-# Stitch each chain: scan input port, flops in order, scan output port
+# Find the partitions' chain that ends on a scan output, one buffer ahead of
+# the port, so that the level's own chain can continue it. Where a
+# partition's pin drives the port directly, the pin gets a net of its own.
+proc partition_chain {block port} {
+  set port_net [[$block findBTerm $port] getNet]
+  if {$port_net eq "NULL"} {
+    return NULL
+  }
+  set driver [$port_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set net $port_net
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+
+  # trace back through buffers to the source
+  set source $net
+  set pin [$source getFirstOutput]
+  while {$pin ne "NULL" && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+    set source [[[$pin getInst] findITerm A] getNet]
+    set pin [$source getFirstOutput]
+  }
+  if {$pin eq "NULL" || ![[[$pin getInst] getMaster] isBlock]} {
+    return NULL
+  }
+
+  if {$net eq $port_net} {
+    set net [odb::dbNet_create $block "${port}_partition_chain"]
+    $driver disconnect
+    $driver connect $net
+  }
+  return $net
+}
+
+# Stitch each chain: scan input port or the partitions'
+# chain, flops in order, scan output port
 set listing [open $results/scan_chains.tsv w]
 puts $listing "chain\tposition\tinstance\tclock"
 foreach root [lsort -unique [lmap chain $scan_chains { lindex $chain 0 }]] {
@@ -73,16 +110,27 @@ foreach root [lsort -unique [lmap chain $scan_chains { lindex $chain 0 }]] {
     set chain [lrange $order $first $last]
 
     # A chain must not end on a synchroniser's first stage, whose output
-    # would then reach the port straight from the foreign domain
-    if {[string match *stage1* [[lindex $chain end] getName]]} {
-      set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    # would then reach the port straight from the foreign domain. Move the
+    # last other flop to the end.
+    set tail [llength $chain]
+    while {$tail > 0 && [string match *_sync.stage1* [[lindex $chain [expr {$tail - 1}]] getName]]} {
+      incr tail -1
+    }
+    if {$tail > 0 && $tail < [llength $chain]} {
+      set flop [lindex $chain [expr {$tail - 1}]]
+      set chain [concat [lreplace $chain [expr {$tail - 1}] [expr {$tail - 1}]] [list $flop]]
     }
 
-    set port [$block findBTerm "scan_in\[$index\]"]
-    set previous [$port getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$index\]"]
-      $port connect $previous
+    set previous [partition_chain $block "scan_out\[$index\]"]
+    if {$previous ne "NULL"} {
+      puts "flow: chain $index continues the partitions' chain on [$previous getName]"
+    } else {
+      set port [$block findBTerm "scan_in\[$index\]"]
+      set previous [$port getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+        $port connect $previous
+      }
     }
     set position 0
     foreach inst $chain {

@@ -80,6 +80,23 @@ set staging [lsort -dictionary [lmap inst [$block getInsts] {
 }]]
 set rf_x [expr {floor(($channel_east - $rf_width) / $site_width) * $site_width}]
 
+# Put the macros' west edge on an M5 track as well as a site. The pins are
+# reached by vias from M5, and half a pitch off its tracks they had no clean
+# access points (700 violations along the pin edge).
+set dbu [$block getDbUnitsPerMicron]
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
+set rf_x_dbu [expr {round($rf_x * $dbu)}]
+set site_dbu [expr {round($site_width * $dbu)}]
+for {set step 0} {($rf_x_dbu - $m5_origin) % $m5_pitch != 0} {incr step} {
+  if {$step > $m5_pitch} {
+    flow_fail "no site of the central channel lies on an M5 track"
+  }
+  set rf_x_dbu [expr {$rf_x_dbu - $site_dbu}]
+}
+set rf_x [expr {double($rf_x_dbu) / $dbu}]
+
 # The clock pins sit at the north end of each macro, on the side kept free of
 # cells. Leave a few rows between the two macros, so that a clock buffer can
 # stand beside the lower macro's clocks instead of 33 um away in the strip.
