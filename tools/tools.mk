@@ -26,6 +26,14 @@ BLOCK=$1 RESULTS=$(BUILD)/$1 VIEWS=$(VIEWS) THREADS=$(THREADS) $4 \
 @grep -E "^(flow|FAIL)" $(BUILD)/$1/$3.log || true
 endef
 
+# Run a layout-tool script with its own output folder and thread count
+# $(call layout_script,folder,script,log name,threads,more settings)
+define layout_script
+mkdir -p $1
+RESULTS=$1 VIEWS=$(VIEWS) $5 $(LAYOUT_TOOL) -exit -no_splash -threads $4 -log $1/$3.log $2 > /dev/null 2>&1; \
+  status=$$?; grep -E "^([a-z_]+:|PASS|FAIL)" $1/$3.log; \
+  if [ $$status -ne 0 ]; then grep -q "^FAIL" $1/$3.log || { tail -20 $1/$3.log; echo "FAIL: $2 ended with status $$status"; }; exit 1; fi
+endef
 
 # Prove a layout netlist equal to the RTL
 # $(call prove_equivalent,top,netlist,stages,work folder,macro lib,rtl)
