@@ -14,7 +14,7 @@ OWN_KIT_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t
 OWN_TOP_NETLIST = $(lastword $(wildcard $(addprefix $(OWN_TOP)/,4_detail.v 5_clock.v 6_route.v 6_final.v)))
 OWN_TOP_DEF = $(lastword $(wildcard $(addprefix $(OWN_TOP)/,2_floorplan.def 3_place.def 4_detail.def 5_clock.def 6_route.def 6_final.def)))
 
-OWN_CHECKS := check-slvt check-channels check-utilization check-ir-sum scan-shift scan-shift-top
+OWN_CHECKS := check-slvt check-channels check-utilization check-ir-sum scan-shift scan-shift-top flat-timing
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Keep the shared reader's bytecode out of the checkout
