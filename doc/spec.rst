@@ -621,7 +621,8 @@ top +test=hazard                   Next-subpass writes to released and unrelease
                                    command followed by writes, error bit 1, and the ordering
                                    cases O1 to O9 of Ordering models
 top +test=formats                  All four formats, a partial tile, a pitch that is not a power
-                                   of two, AXI back-pressure
+                                   of two, AXI back-pressure, and every FP16 code below 1.0
+                                   (0 to 0x3BFF) through the sRGB encoder once
 top +test=fp16                     Full FP16 tile with AXI back-pressure, no result FIFO overflow
 top +test=custom                   Custom filter, FIGURE ``custom_tile_cycles``, a weight write
                                    during a resolve

@@ -1534,6 +1534,33 @@ module rslv_top_tb;
     issue(FILTER_BOX, FORMAT_RGBA8, 2'd0, 1, 1, 40'h01_6000_0000, 16'd128, index);
     issue(FILTER_PROGRAMMED, FORMAT_RGB10A2, 2'd0, 31, 31, 40'h01_7000_0000, 16'(128 * 45), last);
     wait_resolve(last, 12000);
+
+    srgb_sweep();
+  endtask
+
+  // Every FP16 code from 0 to just below 1.0 passes the sRGB encoder once, as R, G or B of
+  // one pixel in five box tiles. The four samples of a pixel are equal, so the box result is
+  // the code itself and every entry of every table segment is compared with the model.
+  task automatic srgb_sweep();
+    int index;
+    int code;
+    logic [63:0] pixel;
+
+    note("sRGB over all 15360 codes below 1.0, five box tiles");
+    for (int tile = 0; tile < 5; tile++) begin
+
+      // fill the tile with the next 3072 codes
+      for (int p = 0; p < TILE_PIXELS; p++) begin
+        code = 3 * (TILE_PIXELS * tile + p);
+        pixel = {16'(code), 16'(code + 2), 16'(code + 1), 16'(code)};
+        write_pixel(10'(p), 4'hF, 2'd0, {4{pixel}});
+      end
+      wait_writes();
+
+      // resolve it to sRGB
+      issue(FILTER_BOX, FORMAT_SRGB8, 2'd0, 32, 32, 40'h01_8000_0000 + 40'(tile) * 40'h1_0000, 16'd4096, index);
+      wait_resolve(index, 3000);
+    end
   endtask
 
   task automatic test_fp16();
