@@ -6,11 +6,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, straps on M5 that are also the partition's supply pins
+# Rails on M1 and M2, straps on M5 that are also the partition's supply pins.
+# The straps are 0.312 um wide so that each crossing with the top's M6 straps
+# takes several via cuts. At the minimum width one pair of cuts carried a
+# partition's current at each crossing, and the top's drop was 3.7%.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
