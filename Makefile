@@ -16,10 +16,11 @@ TOP_RTL := $(shell scripts/design_files.py designs/rslv_top.json)
 STAMP := scripts/stamp_inputs.sh
 OPENROAD := openroad -exit -no_splash -threads $(THREADS)
 
-# Mutants join the bench checks once the testbenches pass
+# Mutants join the bench checks once the testbenches pass, and coverage
+# since the RTL freeze
 MUTANTS ?= 0
 comma := ,
-BENCH_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+BENCH_CHECKS := lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 .PHONY: all views synth synth-bank synth-bank-lanes2 synth-top FORCE
 all: synth clock-bank clock-top views-bank images

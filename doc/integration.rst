@@ -113,8 +113,8 @@ Item          Value
 ============  =========================================================
 Sites         As many as fit on the grid with a quarter pitch to spare
               inside every edge, centred on the die. For the outline of
-              run 006 (378.2 x 189.3 um) that is 8 x 4 sites, the first at
-              (14.108, 19.635) um from the lower left corner of the die
+              run 008 (377.8 x 189.3 um) that is 8 x 4 sites, the first at
+              (13.892, 19.635) um from the lower left corner of the die
 Nets          VDD and VSS alternate in a checkerboard (16 each)
 Pad           16 x 16 um on M9, centred on the site
 Mesh          M8 and M9 straps of 1.6 um or more, M6 and M7 straps down

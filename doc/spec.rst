@@ -134,28 +134,38 @@ Size
 
 The cell counts below are measured. The placed count of the partition
 includes scan flops, and after the clock tree also the clock buffers and the
-hold buffers at the macros' inputs. Taps and end caps are not counted.
+hold buffers at the macros' inputs. Taps, end caps and fill are not counted.
 
 ==========================  ============  ===================================
 Level and stage             Cells         Run
 ==========================  ============  ===================================
-Partition, synthesis        23,466        003, ``LANES`` = 4
+Partition, synthesis        23,466        003 and 008, ``LANES`` = 4
 Partition, synthesis        15,155        003, ``LANES`` = 2
 Partition, placed           24,221        002, detailed placement
-Partition, placed           25,551        004, after the clock tree
-Top's own logic, synthesis  46,786        003
+Partition, routed           27,876        005
+Top's own logic, synthesis  38,979        008
+Top's own logic, routed     74,383        008
 ==========================  ============  ===================================
 
 ``LANES`` stays at 4, because the placed partition is then nearest the
 planned 24,000 cells. At 2 lanes it would be far below that count and the
 tile times would double.
 
-The top's own logic is about three times the plan's estimate of 15,000 cells,
-and it also exceeds the sign-off size limit of 30,000. Most of the excess is
-in three places: the four constant-weight lanes of the custom adder tree
-(about 7,200 cells), the result FIFOs of the gather, and the twelve sRGB
-encoders of the conversion (R, G and B of four pixels). These figures are as
-measured and are not yet reduced.
+The top's own logic is about two and a half times the plan's estimate of
+15,000 cells at synthesis, within the sign-off's bound of 1.5 times its
+30,000-cell setting. Most of the excess is in three places: the four
+constant-weight lanes of the custom adder tree (about 7,200 cells), the
+result FIFOs of the gather, and the twelve sRGB encoders of the conversion
+(R, G and B of four pixels). Routing then doubles the count, mostly with
+buffers on the nets into and over the partitions and with hold buffers.
+These figures are as measured.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``2220504``. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, written in its commit
+message. Testbench changes do not reopen the freeze.
 
 Partition
 ---------
@@ -431,21 +441,27 @@ fit, the strips grow and the outline with them, and no channel grows past
 As placed
 ~~~~~~~~~
 
-The first placements replace the estimates above as follows.
+The routed layouts replace the estimates above as follows.
 
 =================================  ==================  =========
 Item                               Value               Flow run
 =================================  ==================  =========
-Partition core                     82.13 x 147.69 um   002
-Partition utilization, placed      55.2%               002
-Top outline                        369 x 184 um        003
-Top regions, utilization           53.5 to 70.3%       003
+Partition outline                  84.24 x 149.85 um   005
+Partition starting utilization     54.4%               005
+Top outline                        377.78 x 189.27 um  008
+Top starting utilization           38.5%               008
+Top regions after placement        43.4 to 51.4%       008
 =================================  ==================  =========
 
 The partition's core is wider than estimated because its synthesized cells
-take about 3,400 um2. The top's outline grew with its own logic (see `Size`_),
-and every region of the top is still above the 52% target, the central
-channel and the south strip most of all.
+take about 3,400 um2. The top's own cells take 6,070 um2, and 6,873 um2
+once their flops become scan flops, against the 2,100 um2 estimated. The
+top's outline is therefore sized so that the busiest region holds about 52%
+after placement, and the top starts at 38.5%, which misses the 52% target.
+At 52% the outline would be 363.3 x 181.7 um, with strips of 14.85 um and
+no edge beside the partition row. Two layouts at that size (runs 003 and
+008) did not close: the buffers that routing adds on the nets into and over
+the partitions no longer fit beside them.
 
 Regions
 ~~~~~~~

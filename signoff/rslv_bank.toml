@@ -70,3 +70,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches four chains after global placement"
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_width_um"
+max = 84.24
+
+[[goal]]
+figure = "die_height_um"
+max = 149.85

@@ -78,3 +78,12 @@ reason = "base and pitch are multiples of 128 bytes, so their low seven bits are
 what = "constant_output"
 names = ["m_axi_awburst", "m_axi_awlen", "m_axi_awsize"]
 reason = "every burst is an 8-beat INCR burst of 16-byte beats, so AWBURST, AWLEN and AWSIZE are tied"
+
+# Outline at RTL freeze, 2:1 with the partitions in a row
+[[goal]]
+figure = "die_width_um"
+max = 377.784
+
+[[goal]]
+figure = "die_height_um"
+max = 189.27
