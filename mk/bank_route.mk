@@ -59,10 +59,14 @@ $(ROUTE_BANK)/6_final.gds: $(ROUTE_BANK)/6_final.odb $(ROUTE_BANK)/klayout.lyt
 ROUTE_HANDOFF := $(ROUTE_BANK)/handoff
 ROUTE_VIEW_INPUTS := $(ROUTE_BANK)/6_final.odb flow/common/finish.tcl $(ROUTE_SDC)
 handoff-bank: $(ROUTE_HANDOFF)/rslv_bank_slow.lib $(ROUTE_HANDOFF)/rslv_bank_typical.lib \
-  $(ROUTE_HANDOFF)/rslv_bank_fast.lib $(ROUTE_BANK)/6_final.gds
-	cp $(ROUTE_BANK)/6_final.gds $(ROUTE_HANDOFF)/rslv_bank.gds
+  $(ROUTE_HANDOFF)/rslv_bank_fast.lib $(ROUTE_HANDOFF)/rslv_bank.gds
 	cp $(ROUTE_SDC) $(ROUTE_HANDOFF)/
 	@ls $(ROUTE_HANDOFF)
+
+# The top merges this copy, so it follows every new partition GDS
+$(ROUTE_HANDOFF)/rslv_bank.gds: $(ROUTE_BANK)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
 
 $(ROUTE_HANDOFF)/rslv_bank_slow.lib: $(ROUTE_VIEW_INPUTS)
 	$(call layout,rslv_bank,flow/common/finish.tcl,6_final_slow,CORNER=SS ROLE=slow)
