@@ -8,9 +8,8 @@ the specification. The status gives the result of the covering test or run on
 the design as committed, or "not run". Figures resting on the macros'
 typical-only views are marked as estimates.
 
-The statuses below are from the top testbench at commit ba38689 (all ten runs
-passing for seeds 1 to 3 in Verilator, and in the four-state simulator), the
-partition testbench, the ordering models and the flow runs named.
+The statuses below are from the testbenches and flow runs of run 008 (RTL
+frozen at commit 2220504), and from the ordering models and the runs named.
 
 .. list-table::
    :header-rows: 1
@@ -75,13 +74,13 @@ partition testbench, the ordering models and the flow runs named.
      - serious
      - Result FIFOs, conversion, load-return stages and ring node moved to the side channels and strips, the macros' pin side kept free, and the strips grow before any channel passes 12 um.
      - flow run: top placement with the utilization of each region (runs 003 and 006)
-     - pass in run 006: regions 41.2% to 50.0% after the strips grew to 18.6 um (run 003 had 54% to 70%)
+     - pass in run 008: regions 41.2% to 49.3% after placement, with strips of 18.6 um (run 003 had 54% to 70%); the top then starts at 38.5% against 52%, an open item
    * - R10
      - The macros alone give about 1.5 W/mm2, and the top-level drop with bumps 50 um apart reaches 1.3 to 2.7% against a 1.5% top share, while a partition uses about 0.2% of its 1.0%.
      - serious
      - Split changed to 0.5% in the partition and 2.0% at the top, bump sites and pad-wide feed points stated, M8 and M9 straps of 1.6 um or more.
      - flow run: IR drop at both levels, with the drops added per rail (``make check-ir-sum``)
-     - pass, estimate: VDD 0.28% + 1.58% = 1.86%, VSS 0.33% + 1.67% = 2.00% (runs 005 and 007)
+     - fail, estimate: VDD 0.23% + 2.45% = 2.68%, VSS 0.31% + 2.75% = 3.07% (run 008, with each partition at its own run's power; run 007 read 1.58% and 1.67% with the partitions at less), an open item
    * - m1
      - Writes alternating between two partitions let a displaced resolve read and an aged write win in turn, so a ring read aged 16 cycles never wins during a resolve.
      - minor
@@ -123,7 +122,7 @@ partition testbench, the ordering models and the flow runs named.
      - minor
      - No intermediate registers, and one shared write data bus.
      - flow run: global-route congestion of the top
-     - pass in run 007: no overflow, M6 25.1% used, busiest spot 118% in the east channel
+     - pass in run 008: no overflow, M6 24.8% used, busiest spot 119% in the west channel at the load-return bus
    * - S1
      - At power-on the AXI master starts in a random state, and ``rst_n`` starts a drain that waits for responses that never come.
      - serious

@@ -450,7 +450,7 @@ Partition outline                  84.24 x 149.85 um   005
 Partition starting utilization     54.4%               005
 Top outline                        377.78 x 189.27 um  008
 Top starting utilization           38.5%               008
-Top regions after placement        43.4 to 51.4%       008
+Top regions after placement        41.2 to 49.3%       008
 =================================  ==================  =========
 
 The partition's core is wider than estimated because its synthesized cells

@@ -22,3 +22,11 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 007,rslv_top,detailed route,0.014,0.000,0.016,0,0,61590,,working tree after 9787211
 007,rslv_top,first ECO signed off,-0.004,-0.004,0.005,0,0,61828,76722,working tree after 9787211
 007,rslv_top,second ECO checked,0.015,0.000,0.005,0,0,61829,76722,working tree after 9787211
+008,rslv_top,synthesis,-0.079,,,,,6620.7,38979,working tree after 2220504
+008,rslv_top,detailed route with staging macros off the M5 tracks,,,,0,1470,,,working tree after 2220504
+008,rslv_top,global route at 52% starting utilization,-0.041,-0.230,-0.007,0,,12567,,working tree after 2220504
+008,rslv_top,first whole sign-off,0.034,0.000,0.004,0,0,10276.9,74383,working tree after 0f0c613
+008,rslv_bank,routed with 0.312 um M5 straps (flow timing),0.012,0.000,0.029,0,0,,,working tree after 5dd2c1b
+008,rslv_top,routed on the new partition views (flow timing),0.020,0.000,0.007,0,0,,,working tree after 5dd2c1b
+008,rslv_bank,routed and signed off,0.023,0.000,0.010,0,0,4201.3,28511,working tree after 787f5d7
+008,rslv_top,routed and signed off but ir,0.025,0.000,0.008,0,0,10335.4,74368,working tree after 34e9363

@@ -1,14 +1,31 @@
 name,figure,value
 rslv_bank,bench_read_latency_cycles,4
-rslv_bank,cell_area_um2,4174.27
+rslv_bank,cell_area_um2,4201.33
 rslv_bank,core_area_um2,12122.4
 rslv_bank,die_area_um2,12623.4
 rslv_bank,excepted_endpoints,0
 rslv_bank,exceptions,2
-rslv_bank,hold_slack_ns,0.009126
+rslv_bank,hold_slack_ns,0.009501
 rslv_bank,period_ns,0.937
-rslv_bank,power_mw,40.871
-rslv_bank,setup_slack_ns,0.041597
+rslv_bank,power_mw,41.0523
+rslv_bank,setup_slack_ns,0.022982
 rslv_bank,synth_cells,23462
 rslv_bank,timed_endpoints,19442
-rslv_bank,wire_length_um,130946
+rslv_bank,wire_length_um,132750
+rslv_top,bench_custom_tile_cycles,1061
+rslv_top,bench_lr_latency_cycles,2
+rslv_top,bench_stream_cycles,256
+rslv_top,bench_tile_cycles,287
+rslv_top,cell_area_um2,10335.4
+rslv_top,core_area_um2,70283
+rslv_top,die_area_um2,71503.2
+rslv_top,excepted_endpoints,264
+rslv_top,exceptions,14
+rslv_top,hold_slack_ns,0.007765
+rslv_top,max_delays_ns,0.937
+rslv_top,period_ns,0.937
+rslv_top,power_mw,201.421
+rslv_top,setup_slack_ns,0.025087
+rslv_top,synth_cells,38973
+rslv_top,timed_endpoints,47904
+rslv_top,wire_length_um,847261
