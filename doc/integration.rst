@@ -16,13 +16,14 @@ Ports by edge
 Edge   Ports                                       Pins  Clock       Budget
 =====  ==========================================  ====  ==========  ==========
 North  ``clk``                                     1     (clock)
-North  ``rst_n``, ``por_n``                        2     ``clk``     330 ps
+North  ``rst_n``, ``por_n``                        2     async       none
 North  ``sw_*`` sample write stream                274   ``clk``     330 ps
 North  ``cmd_*`` resolve command                   76    ``clk``     330 ps
 North  ``scan_en``, ``scan_in``, ``scan_out``      11    both        330 ps
 South  ``m_axi_aw*``, ``m_axi_w*``, ``m_axi_b*``   206   ``clk``     470 ps
 South  ``ring_in_*``, ``ring_out_*``               66    ring_clk    3.2 ns
-South  ``ring_clk``, ``ring_rst_n``                2     (clock)
+South  ``ring_clk``                                1     (clock)
+South  ``ring_rst_n``                              1     async       none
 West   ``lr_in_valid``, ``lr_in_data``             257   ``clk``     420 ps
 East   ``lr_out_valid``, ``lr_out_data``           257   ``clk``     420 ps
 =====  ==========================================  ====  ==========  ==========
@@ -30,9 +31,11 @@ East   ``lr_out_valid``, ``lr_out_data``           257   ``clk``     420 ps
 The budget is the external delay that your logic may use, as input delay for
 inputs and output delay for outputs, in the ``func`` mode, and it holds at
 both sign-off corners, SS for setup and SS and FF for hold. In ``shift``
-every port has 3.0 ns at both corners. Every port is timed as driven by
-``BUFx4_ASAP7_75t_L`` and loaded with 4 fF in both modes, and you must drive
-and load it no harder.
+every port but the resets has 3.0 ns at both corners. The resets have no
+budget in either mode, because they are not timed against a clock. They are
+bounded instead, as described under Resets and power-on. Every port is
+timed as driven by ``BUFx4_ASAP7_75t_L`` and loaded with 4 fF in both modes,
+and you must drive and load it no harder.
 
 The pins sit as follows on the 363.31 x 181.71 um outline, in um from the
 die's lower left corner (run 012):
@@ -71,9 +74,36 @@ asynchronous.
 Resets and power-on
 -------------------
 
-The resets are asynchronous in assertion and synchronised inside the block,
-so you may drive them from any domain. Each must stay low for at least four
-cycles of its clock with that clock running.
+Each reset is asserted asynchronously into a reset synchroniser of its own
+clock (``clk`` for ``rst_n`` and ``por_n``, ``ring_clk`` for ``ring_rst_n``)
+and released through it, so the release takes effect on an edge of that
+clock inside the block. A reset therefore needs no setup or hold against
+either clock, and you may drive it from any domain.
+
+The constraints of both modes bound each reset instead of giving it a
+budget. The path from the pin to the two flops of its synchroniser may take
+at most one core period, 937 ps, which is the specification's longest bound
+on an asynchronous input (``set_max_delay -ignore_clock_latency``), and its
+hold check is removed, because a reset that is released through a
+synchroniser has no hold requirement (``set_false_path -hold``). The bound
+counts from the pin, so it covers only the block's own buffers and wire. In
+the sign-off of run 013 these paths passed the recovery check with 0.938 to
+0.940 ns of slack at the three corners, so the block uses almost none of the
+bound (the synchroniser flops have a negative recovery time).
+
+At each reset pin you must guarantee the following:
+
+* The reset is free of glitches. Drive it from a register or a reset
+  controller, because any low pulse that reaches the synchroniser resets
+  the domain at once.
+* It stays low for at least four cycles of its clock, with that clock
+  running.
+
+The timing models show each reset with a setup arc to its clock and no hold
+arc. The arc is the synchroniser's recovery check seen from the pin. A
+release that misses it is still resolved by the synchroniser and can take
+effect one cycle later, so you may leave the reset asynchronous at the chip
+level.
 
 At power-on:
 
@@ -94,6 +124,13 @@ Later, ``rst_n`` alone resets the core. The AXI master then completes the
 bursts it has addressed and collects their responses before it resets, so L2
 must keep serving the port. ``ring_rst_n`` alone resets only the ring side.
 Neither disturbs the load-return bus or the ring's forwarding.
+
+Inside the block the partitions' ``rst_n`` is the top's core reset, driven
+from a register on ``clk`` and taken synchronously. The partition's
+constraints time it like its other ports, with 600 ps of external delay and
+a hold check, and with no bound. In run 013 the top's register reached the
+partitions' ``rst_n`` pins with at least 0.248 ns of setup slack at SS, and
+the paths from ``rst_n`` inside the partition had at least 27.7 ps.
 
 Ring master
 -----------
@@ -137,21 +174,42 @@ Mesh          M8 and M9 straps of 2.0 um, M6 and M7 straps down to the
               partitions' M5 straps
 ============  =========================================================
 
-The block draws 197.85 mW in the top testbench's workload at 0.7 V, which is
-283 mA into VDD and out of VSS, and each partition draws 41.05 mW of it (58.6
-mA), both estimates from run 013. The block used a static drop of 1.70% on VDD
-and 1.92% on VSS at the top and 0.23% and 0.31% in the partitions.
+The block draws 197.85 mW at the typical corner (0.7 V), which is 283 mA
+into VDD and out of VSS, an estimate from run 013. The top's own cells and
+the staging macros take their activity from the top testbench's run
+``+test=workload``. Each partition counts with the 41.05 mW (58.6 mA) of its
+own sign-off, on the partition testbench's run ``+test=stream``. The block
+used a static drop of 1.70% on VDD and 1.92% on VSS at the top and 0.23% and
+0.31% in the partitions.
 
 The IR-drop limit of 2.5% per rail is shared as 0.4% inside a partition and
-2.1% at the top. The analysis uses these macro powers, with the cells'
-power from the top testbench's workload run.
+2.1% at the top. The specification takes each 256x64 macro at 4 mW and each
+128x64 at 2 mW. The sign-off adds these figures to the power that each
+macro's own typical Liberty view gives at the workload's activity, so every
+macro counts with both. The power reports of run 013 split the power as
+follows, and the IR drop was analysed at these powers.
 
-========================  =====  ==========  =====
-Macro                     Count  Power each  Power
-========================  =====  ==========  =====
-``fakeram_256x64``        16     4 mW        64 mW
-``fakeregfile_128x64``    2      2 mW        4 mW
-========================  =====  ==========  =====
+====================================  ================  ================  =========
+Part                                  Partition, each   Top's own         Block
+====================================  ================  ================  =========
+Macros, Liberty power                 12.06 mW          11.79 mW          60.05 mW
+                                      (4 x 3.01 to      (2 x 5.89 and
+                                      3.02 mW)          5.91 mW)
+Macros, figure added per macro        16.00 mW          4.00 mW           68.00 mW
+                                      (4 x 4 mW)        (2 x 2 mW)
+Registers and logic                   11.29 mW          13.44 mW          58.61 mW
+Clock network                         1.70 mW           4.41 mW           11.20 mW
+Total                                 41.05 mW          33.64 mW          197.85 mW
+====================================  ================  ================  =========
+
+The block's column adds four partitions to the top's own part, and its rows
+are rounded. Each 256x64 macro counts with about 7.0 mW and each 128x64 with
+about 7.9 mW, against the specification's 4 mW and 2 mW. A partition's
+macros take 28.06 mW instead of 16 mW, and the top's two take 15.79 mW
+instead of 4 mW. The sign-off's power and IR drop are therefore conservative
+against the specification's macro powers. With those powers alone the block
+would draw about 137.8 mW (197.85 mW less the 60.05 mW of Liberty macro
+power), but the IR drop was not analysed at that power.
 
 Hand-off views
 --------------
@@ -195,5 +253,5 @@ of more than 8 ps (run 010).
 
 Figures that rest on the staging macros' typical-only timing view are
 estimates. These are the setup and hold of every path that starts or ends at
-a staging macro, at both corners, and the staging macros' power, which is the
-2 mW each stated above.
+a staging macro, at both corners, and the staging macros' power, which is
+their Liberty power with 2 mW added to each, as given under Supply.

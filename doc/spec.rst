@@ -94,7 +94,7 @@ customer's requirements, and the test or run that covers it.
      - Targets
      - sign-off cell checks
    * - REQ-17
-     - Static IR drop is at most 2.5% per rail, shared as 0.5% in the partition and 2.0% at the top.
+     - Static IR drop is at most 2.5% per rail, shared as 0.4% in the partition and 2.1% at the top, using 4 mW per 256x64 macro and 2 mW per 128x64, which the sign-off adds to each macro's Liberty power.
      - Targets
      - IR-drop runs at both levels
    * - REQ-18
@@ -623,11 +623,20 @@ denser or wider M6 straps beside those rows did not route (run 008, read
 in run 011).
 
 The static IR-drop limit of 2.5% per rail is shared out because the drops of
-the levels add: 0.4% in the partition and 2.1% at the top. Each 256x64 macro
-is taken at 4 mW and each 128x64 at 2 mW. A partition's four macros then
-dissipate 16 mW over 10,650 um2, about 1.5 W/mm2 from the macros alone, so
-the top, which carries every partition's current from the bumps, takes the
-larger share. A short script adds the two drops per rail.
+the levels add: 0.4% in the partition and 2.1% at the top. The requirements
+take each 256x64 macro at 4 mW and each 128x64 at 2 mW. A partition's four
+macros then dissipate 16 mW over 10,650 um2, about 1.5 W/mm2 from the macros
+alone, so the top, which carries every partition's current from the bumps,
+takes the larger share. A short script adds the two drops per rail.
+
+The sign-off does not replace a macro's power with these figures. It adds
+them to the power that the macro's typical Liberty view gives at the
+workload's activity. In run 013 each 256x64 macro had about 3.0 mW of
+Liberty power, so a partition's macros counted with 28.06 mW instead of
+16 mW, and each 128x64 had about 5.9 mW, so the staging macros counted with
+15.79 mW instead of 4 mW. The power and IR-drop figures of the sign-off are
+therefore conservative against these macro powers. Integration notes,
+section Supply, gives the split of the power by level.
 
 Budgets to watch
 ----------------
