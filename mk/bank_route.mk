@@ -6,7 +6,7 @@ ROUTE_COMMON := flow/common/load.tcl flow/common/checks.tcl flow/common/pins.tcl
 ROUTE_SDC := constraints/rslv_bank.func.sdc constraints/rslv_bank.shift.sdc
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: route-bank eco-bank final-bank gds-bank handoff-bank image-bank signoff-bank
+.PHONY: route-bank eco-bank final-bank gds-bank handoff-bank signoff-bank
 
 # Global and detailed routing
 route-bank: $(ROUTE_BANK)/6_route.odb
@@ -74,16 +74,6 @@ $(ROUTE_HANDOFF)/rslv_bank_typical.lib: $(ROUTE_VIEW_INPUTS)
 	$(call layout,rslv_bank,flow/common/finish.tcl,6_final_typical,CORNER=TT ROLE=typical)
 $(ROUTE_HANDOFF)/rslv_bank_fast.lib: $(ROUTE_VIEW_INPUTS)
 	$(call layout,rslv_bank,flow/common/finish.tcl,6_final_fast,CORNER=FF ROLE=fast)
-
-# Picture of the routed partition, reduced for the README
-image-bank: doc/images/rslv_bank_routed.png
-
-doc/images/rslv_bank_routed.png: $(ROUTE_BANK)/6_final.odb
-	mkdir -p $(dir $@)
-	DEF=$(ROUTE_BANK)/6_final.def LEFS="$(VIEWS)/fakeram_256x64.lef" IMAGE=$(ROUTE_BANK)/6_final.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_splash -threads $(THREADS) scripts/layout_image.tcl > $(ROUTE_BANK)/6_final.image.log 2>&1 || { tail -20 $(ROUTE_BANK)/6_final.image.log; exit 1; }
-	convert $(ROUTE_BANK)/6_final.png -resize 600x -colors 32 $@
-	@echo "image: wrote $@"
 
 # Whole sign-off of the partition
 signoff-bank: $(ROUTE_BANK)/6_final.gds

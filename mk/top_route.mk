@@ -12,7 +12,7 @@ TOP_BANK_VIEWS := $(TOP_HANDOFF_BANK)/rslv_bank.lef $(TOP_HANDOFF_BANK)/rslv_ban
   $(TOP_HANDOFF_BANK)/rslv_bank_fast.lib
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: route-top eco-top final-top gds-top image-top signoff-top
+.PHONY: route-top eco-top final-top gds-top signoff-top
 
 # Global and detailed routing
 route-top: $(ROUTE_TOP)/6_route.odb
@@ -63,17 +63,6 @@ $(ROUTE_TOP)/6_final.gds: $(ROUTE_TOP)/6_final.odb $(ROUTE_TOP)/klayout.lyt $(TO
 	@grep -E "ERROR|WARNING" $(ROUTE_TOP)/6_final.gds.log || true
 	klayout -zz -rd gds_file=$@ -r scripts/gds_fixed_time.py >> $(ROUTE_TOP)/6_final.gds.log 2>&1 || { tail -5 $(ROUTE_TOP)/6_final.gds.log; exit 1; }
 	@echo "gds: wrote $@"
-
-# Picture of the routed top, reduced for the README
-image-top: doc/images/rslv_top_routed.png
-
-doc/images/rslv_top_routed.png: $(ROUTE_TOP)/6_final.odb
-	mkdir -p $(dir $@)
-	DEF=$(ROUTE_TOP)/6_final.def LEFS="$(VIEWS)/fakeregfile_128x64.lef $(TOP_HANDOFF_BANK)/rslv_bank.lef" \
-	  IMAGE=$(ROUTE_TOP)/6_final.png QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_splash -threads $(THREADS) scripts/layout_image.tcl > $(ROUTE_TOP)/6_final.image.log 2>&1 || { tail -20 $(ROUTE_TOP)/6_final.image.log; exit 1; }
-	convert $(ROUTE_TOP)/6_final.png -resize 800x -colors 32 $@
-	@echo "image: wrote $@"
 
 # Whole sign-off of the top. Its levels check reads the partition's own
 # passing run under $(BUILD)/signoff/rslv_bank.
