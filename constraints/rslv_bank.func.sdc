@@ -42,3 +42,9 @@ set_input_delay {*}$outside -min 0 $inputs
 # North and south edges: credits, results, debug responses, scan
 set_output_delay {*}$outside -max 600 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# The scan outputs leave through lockup latches that open on the falling
+# edge, and only a scan input of the next partition or of the top reads
+# them, so the top needs only its wire and that input's setup (about
+# 150 ps). They get 200 ps of the cycle, and the rest stays with the latch.
+set_output_delay {*}$outside -max 200 [get_ports scan_out*]

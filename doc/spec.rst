@@ -500,6 +500,83 @@ so every macro's pins face a central spine of about 35 um, which holds the
 write queue, arbiter, RQ, RD and XB and the macros' hold buffers. The lanes,
 result register and debug return fill the south band of about 71 x 60 um.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells, so that a functional change after tape-out
+can be made in the metal layers alone. They are placed by
+``flow/common/spares.tcl`` at the floorplan, after the power grid and the
+taps and before any logic cell, with a fixed placement that every later
+stage keeps. Every spare cell is named ``spare_G_KIND`` after its group
+``G``, and every table of cells in this repository counts them apart from
+the function's cells.
+
+A group holds the ten cells that a late change to the control logic most
+often needs, laid side by side in one row with a tie cell (4.70 um, 1.27
+um2). Every spare is LVT, the flavour of the flops and the clock tree, so
+that a change on a near-critical control path is not slowed by its spares.
+Spare cells serve no function until a change connects them. They are the
+one kind of cell that the rule "every cell serves the function" does not
+cover, and they are counted apart for that reason.
+
+==================  =====  ===========================================
+Cell                Count  Use
+==================  =====  ===========================================
+``INVx2``           2      Inversion, polarity fixes
+``BUFx4``           1      A buffer for a longer new wire
+``NAND2x1``         2      Enables and conditions
+``NOR2x1``          1      Enables and conditions
+``AOI22x1``         1      Two-way selection, with ``INVx2``
+``OAI22x1``         1      Two-way selection, with ``INVx2``
+``XOR2x2``          1      Parity, compare and toggle terms
+``DFFHQNx1``        1      One new state bit or a retimed signal
+``TIELOx1``         1      Holds every input of the group low
+==================  =====  ===========================================
+
+Every input of a group is tied to the group's own ``TIELOx1``, and every
+output is left open. The spare flop's clock pin is on the level's core clock
+(``clk``) from the start, so the tree builder gives it a leaf like any other
+register, and a change that uses it connects only its data and output. A
+spare flop with a tied clock would need a new clock wire, whose delay a
+metal-only change cannot balance. The spare flop is not a scan flop and is on
+no chain. The gates and tie cells are marked do-not-touch, so no repair
+stage resizes or removes them, and the flops are left free, because the
+tree builder must move their clock pins. Like the synchronisers' flops,
+the spare flops stay outside the scan chains.
+
+The script splits the level's free core (the core less the macros and
+partitions with their halo, and any blockage) into rectangles, and puts
+into each the fewest groups on a regular grid that leave no point of the
+rectangle farther than the reach from a group's centre, measured along x
+plus y. Each group then takes the free run of sites nearest to its grid
+point, or a stack of two or three rows where one row has no room. A last
+pass walks every row in steps of 1 um and places a further group at any
+free site that no group reaches, such as the gap between the staging
+macros and the short bands beside it. The channels and strips of the top
+are rectangles of their own, so each gets its spares where its logic is
+placed. The halo is the level's macro halo (1.08 um in the partition,
+0.54 um at the top).
+
+=====================================  ================  ================
+Item                                   Partition         Top
+=====================================  ================  ================
+Reach setting                          16 um             20 um
+Groups                                 42                TOP_GROUPS
+Spare cells, without ties              420               TOP_SPARES
+Share of the function's placed cells   1.5%              TOP_SHARE
+Spare area, with ties                  53 um2            TOP_AREA
+Starting utilization, without spares   54.4%             52.6%
+Starting utilization, with spares      54.8%             TOP_UTIL
+Farthest placed cell from a group      BANK_FAR          TOP_FAR
+=====================================  ================  ================
+
+The outlines stay as built for release 1.0, so the spares raise the starting
+utilization of each level. Both stay within a point of the specification's
+54% and 52%, the tolerance of the utilization check. The floorplan check
+(``make check-floorplan``) holds every group to ten cells, fixed, with tied
+inputs, open outputs and the flop on ``clk``, and every placed cell to
+within the reach plus 4 um of a group.
+
 Pins
 ~~~~
 
@@ -586,6 +663,30 @@ Partition    4, ``scan_in[3:0]``         ``clk``
 Top          4, ``scan_in[3:0]``         ``clk``
 Top          1, ``scan_in[4]``           ``ring_clk``
 ===========  ==========================  ============
+
+Each partition chain ends on a lockup latch (``DLLx1``, named
+``scan_lockup_N``) between its last flop and ``scan_out[N]``. The latch is
+clocked from its last flop's clock net and is open while the clock is low,
+so the data leaves the partition half a cycle after the last flop's edge.
+The next partition or the top's first flop of the chain then captures it
+with about half a period of hold margin, whatever the skew between the two
+levels' trees, and the crossing needs no hold buffer. In shift mode the
+path from the latch gets half of the 10 ns period. In the functional mode
+the scan outputs carry 200 ps of output delay. The latch opens 468 ps after
+the edge, and its output reaches the pin about 200 ps later at SS, which
+leaves about 240 ps of the 909 ps after uncertainty. The top needs about
+150 ps of it for its wire and the next scan input's setup.
+
+The chains cross between the levels at three kinds of place, and only the
+first needs a latch:
+
+* A partition chain leaving for the next partition or the top: the
+  partition's own lockup latch.
+* ``scan_in[N]`` entering ``u_bank0``: the tester drives it, timed by the
+  shift mode's input delay, and no flop of the top launches into a
+  partition.
+* A top chain's last flop driving ``scan_out[N]``: the tester samples it,
+  timed by the shift mode's output delay.
 
 The flip-flops of the reset synchronisers stay outside the chains and are
 listed. The clock gates take ``scan_en`` as their test enable. The

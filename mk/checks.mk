@@ -14,7 +14,7 @@ OWN_KIT_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t
 OWN_TOP_NETLIST = $(lastword $(wildcard $(addprefix $(OWN_TOP)/,4_detail.v 5_clock.v 6_route.v 6_final.v)))
 OWN_TOP_DEF = $(lastword $(wildcard $(addprefix $(OWN_TOP)/,2_floorplan.def 3_place.def 4_detail.def 5_clock.def 6_route.def 6_final.def)))
 
-OWN_CHECKS := check-slvt check-channels check-utilization check-ir-sum scan-shift scan-shift-top flat-timing
+OWN_CHECKS := check-slvt check-channels check-utilization check-ir-sum scan-shift scan-shift-top scan-crossings flat-timing
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Keep the shared reader's bytecode out of the checkout
@@ -49,6 +49,11 @@ scan-shift:
 scan-shift-top:
 	THREADS=$(OWN_SIM_THREADS) scripts/scan_shift_top.sh $(OWN_TOP)/6_final.v $(OWN_TOP)/scan_chains.tsv \
 	  $(TOP_BUILD)/rslv_bank/handoff/rslv_bank.v $(OWN_BANK)/scan_chains.tsv $(OWN_OUT)/scan_top
+
+# Every chain crossing from a partition: no hold buffer, and hold met in the
+# shift mode at the fast corner on the routed top
+scan-crossings:
+	$(call layout_script,$(OWN_TOP),scripts/scan_crossings.tcl,scan_crossings,2,BLOCK=rslv_top START=6_final CORNER=FF)
 
 own-checks:
 	@passed=0; failed=0; missed=""; \

@@ -23,7 +23,8 @@ CLASS_NAMES = {
     "fill": "Taps and fill",
     "other": "Between the top's own cells",
 }
-KINDS = ["slew", "setup", "hold", "clock", "port_buffer", "tie", "tap", "fill", "repeater", "logic", "flop", "block"]
+KINDS = ["slew", "setup", "hold", "clock", "port_buffer", "tie", "tap", "fill", "repeater", "logic", "flop", "block",
+         "spare"]
 KIND_NAMES = {
     "slew": "Slew and load repair",
     "setup": "Placement and setup buffers",
@@ -37,6 +38,7 @@ KIND_NAMES = {
     "logic": "Other logic",
     "flop": "Flops",
     "block": "Blocks",
+    "spare": "Spare cells and their ties",
 }
 STAGE_LOGS = {
     "2_floorplan": ["2_floorplan"],
@@ -158,10 +160,12 @@ def main():
               f"{resized[after]} changed master")
 
     report = []
-    placed = {stage: sum(1 for row in cells.values() if row["kind"] not in ("tap", "fill", "block"))
+    placed = {stage: sum(1 for row in cells.values() if row["kind"] not in ("tap", "fill", "block", "spare"))
               for stage, cells in stages.items()}
-    report.append(table(["Stage", "Cells, taps and fill aside", "Added", "Removed", "Master changed"],
-                        [[stage, f"{placed[stage]:,}",
+    spares = {stage: sum(1 for row in cells.values() if row["kind"] == "spare") for stage, cells in stages.items()}
+    report.append(table(["Stage", "Cells, taps, fill and spares aside", "Spare cells and ties", "Added", "Removed",
+                         "Master changed"],
+                        [[stage, f"{placed[stage]:,}", f"{spares[stage]:,}",
                           f"{len(added.get(stage, [])):,}" if stage in added else "",
                           f"{len(removed.get(stage, [])):,}" if stage in removed else "",
                           f"{resized.get(stage, 0):,}" if stage in resized else ""] for stage in STAGES]))

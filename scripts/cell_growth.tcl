@@ -375,6 +375,9 @@ proc cell_kind {inst} {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
   set type [[$inst getMaster] getType]
+  if {[string match spare_* $name]} {
+    return spare
+  }
   if {[string match "FILLER*" $master] || $type eq "CORE_SPACER"} {
     return fill
   }

@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set used [expr {$used + $area}]
-  if {![$master isBlock] && ![string match TAPCELL* [$master getName]]} {
+  if {![$master isBlock] && ![string match TAPCELL* [$master getName]] && ![string match spare_* [$inst getName]]} {
     incr logic
     if {[string match *_SL [$master getName]]} {
       incr slvt
@@ -244,6 +244,13 @@ proc next_scan_input {net} {
             lappend further $output
           }
         }
+        if {[string match DLL* [[$inst getMaster] getName]] && $pin eq "D"} {
+          set output [[$inst findITerm Q] getNet]
+          if {$output ne "NULL"} {
+            lappend ::lockups $inst
+            lappend further $output
+          }
+        }
       }
     }
     set nets $further
@@ -264,6 +271,10 @@ proc reaches_port {net port_net} {
         set inst [$iterm getInst]
         if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
           lappend further [[$inst findITerm Y] getNet]
+        }
+        if {![$iterm isOutputSignal] && [string match DLL* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend ::lockups $inst
+          lappend further [[$inst findITerm Q] getNet]
         }
       }
     }
@@ -287,6 +298,7 @@ set passed_all {}
 foreach chain [expr {$placed ? $scan_chains : {}}] {
   lassign $chain root index
   set ::passed {}
+  set ::lockups {}
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set flops {}
   set roots {}
@@ -304,6 +316,18 @@ foreach chain [expr {$placed ? $scan_chains : {}}] {
   verdict [expr {$reaches && [dict keys $roots] eq $root && !$ends_on_sync && [llength $flops] > 0}] chains/$index \
     "[llength $flops] flops on [dict keys $roots] after [llength $::passed] partition chains, reaches scan_out\[$index\] $reaches, ends on a synchroniser's first stage $ends_on_sync"
   lappend passed_all {*}$::passed
+
+  # A chain that leaves the level ends on one lockup latch, on the clock net
+  # of its last flop, and a chain that ends at the tester has none
+  set ::lockups [lsort -unique $::lockups]
+  set lockup_ok [expr {[llength $::lockups] == $scan_lockup}]
+  foreach latch $::lockups {
+    if {$last eq "" || [[$latch findITerm CLK] getNet] ne [[$last findITerm CLK] getNet]} {
+      set lockup_ok 0
+    }
+  }
+  verdict $lockup_ok chains/$index/lockup \
+    "[llength $::lockups] lockup latches after the last flop, [expr {$scan_lockup ? "one on its clock" : "none"}] expected"
   foreach inst $flops {
     dict incr chained [$inst getName]
   }
@@ -313,6 +337,76 @@ if {$placed} {
   set passed_partitions [llength [lsort -unique $passed_all]]
   verdict [expr {$passed_partitions == $partition_chains}] chains/partitions \
     "$passed_partitions of $partition_chains partition chains on a chain from a scan input"
+}
+
+# Spare cells: whole groups, fixed, inputs tied low or on the core clock,
+# outputs open, and within the reach of every cell once placed
+set groups {}
+set spare_faults {}
+set clock_name [lindex $scan_chains 0 0]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> group kind]} continue
+  set master [$inst getMaster]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+    lappend spare_faults "[$inst getName] not fixed"
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$kind eq "tie"} continue
+      if {$net ne "NULL"} {
+        lappend spare_faults "[$inst getName]/[$mterm getName] drives [$net getName]"
+      }
+    } elseif {[$mterm getName] eq "CLK"} {
+      if {$net eq "NULL" || [clock_root $net] ne $clock_name} {
+        lappend spare_faults "[$inst getName]/CLK is not on $clock_name"
+      }
+    } else {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        lappend spare_faults "[$inst getName]/[$mterm getName] is not tied low"
+      }
+    }
+  }
+  if {$kind ne "tie"} {
+    set box [$inst getBBox]
+    dict lappend groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set spares [llength [concat {*}[dict values $groups]]]
+verdict [expr {[dict size $groups] > 0 && $spares == 10 * [dict size $groups]}] spares/groups \
+  "$spares spare cells in [dict size $groups] groups of ten"
+verdict [expr {![llength $spare_faults]}] spares/connections \
+  "[llength $spare_faults] faults[expr {[llength $spare_faults] ? ": [lrange $spare_faults 0 4]" : ""}]"
+if {$placed && [dict size $groups]} {
+  set centres [lmap {group boxes} $groups {
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+    list [expr {($x0 + $x1) / 2}] [lindex $boxes 0 1]
+  }]
+  set farthest 0
+  set farthest_cell ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match spare_* [$inst getName]] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    lassign [$inst getLocation] x y
+    set nearest ""
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_cell [$inst getName]
+    }
+  }
+  set farthest [expr {double($farthest) / $scale}]
+  verdict [expr {$farthest <= $spare_reach + 4.0}] spares/reach \
+    [format "every cell within %.1f um of a spare group (%s), at most %.1f um" $farthest $farthest_cell [expr {$spare_reach + 4.0}]]
 }
 
 if {$failures} {

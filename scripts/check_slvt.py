@@ -8,6 +8,7 @@ import sys
 LIMIT_PCT = 35.0
 CELL = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^\\?spare_\d+_")
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri", "wand", "wor",
             "parameter", "localparam", "specify", "endspecify", "defparam"}
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
@@ -39,18 +40,20 @@ def statements(text):
 
 
 def count_cells(path, top):
-    """Return the instance count of each cell in the top module of a flat netlist."""
+    """Return the instance count of each cell in the top module of a flat netlist, and of its spare cells apart."""
     if not os.path.isfile(path):
         raise ParseError(f"{path} does not exist")
     with open(path) as handle:
         text = handle.read()
     modules = {}
+    spares = {}
     module = None
     for statement in statements(text):
         words = statement.split()
         if words[0] == "module":
             module = words[1].split("(")[0]
             modules[module] = {}
+            spares[module] = 0
             continue
         if words[0] == "endmodule":
             module = None
@@ -61,6 +64,7 @@ def count_cells(path, top):
             if words[0] == "module":
                 module = words[1].split("(")[0]
                 modules[module] = {}
+                spares[module] = 0
                 continue
         if module is None:
             raise ParseError(f"{path}: statement outside a module: '{statement[:80]}'")
@@ -70,6 +74,9 @@ def count_cells(path, top):
         if not match:
             raise ParseError(f"{path}: cannot read '{statement[:80]}'")
         cell = match.group(1)
+        if SPARE.match(match.group(2)):
+            spares[module] += 1
+            continue
         modules[module][cell] = modules[module].get(cell, 0) + 1
     if top not in modules:
         raise ParseError(f"{path} has no module {top}")
@@ -77,7 +84,7 @@ def count_cells(path, top):
               {cell for counts in modules.values() for cell in counts}]
     if nested:
         raise ParseError(f"{path} is hierarchical (modules {', '.join(nested[:3])}), and only flat netlists are read")
-    return modules[top]
+    return modules[top], spares[top]
 
 
 def main():
@@ -90,7 +97,7 @@ def main():
     for level, path in args.level:
         print(f"check_slvt: reading {level} from {path}")
         try:
-            counts = count_cells(path, level)
+            counts, spares = count_cells(path, level)
         except (ParseError, OSError, UnicodeDecodeError) as error:
             print(f"check_slvt: FAIL {level}: {error}")
             failed += 1
@@ -110,7 +117,8 @@ def main():
                 macros[cell] = macros.get(cell, 0) + number
         logic = sum(by_vt.values())
         macro_text = ", ".join(f"{number} {cell}" for cell, number in sorted(macros.items())) or "none"
-        print(f"check_slvt: {level} leaves out {physical} taps, fill and decaps, and macros ({macro_text})")
+        print(f"check_slvt: {level} leaves out {physical} taps, fill and decaps, {spares} spare cells and ties, "
+              f"and macros ({macro_text})")
         if logic == 0:
             print(f"check_slvt: FAIL {level}: no standard logic cells in {path}")
             failed += 1

@@ -20,16 +20,20 @@ REGIONS = ["south_strip", "north_strip", "west_edge", "west_channel", "central_c
 PARTITION = "rslv_bank"
 FILL = re.compile(r"^(FILLER|DECAP)")
 TAP = re.compile(r"^TAPCELL")
+SPARE = re.compile(r"^spare_\d+_")
 
 
 def utilization(path, sizes):
-    """Return cells and macros over the level's own core area, in percent, and the figures behind it."""
+    """Return cells and macros over the level's own core area, in percent, and the figures behind it.
+
+    The spare cells count as cells, and their area is returned apart.
+    """
     layout = read_def(path)
     if layout["core"] is None:
         raise ReadError(f"{path} has no rows, so its core is unknown")
     x0, y0, x1, y1 = layout["core"]
     own_area = (x1 - x0) * (y1 - y0)
-    cells = macros = 0.0
+    cells = macros = spares = 0.0
     placed_logic = 0
     for component in layout["components"]:
         master = component["master"]
@@ -44,9 +48,11 @@ def utilization(path, sizes):
             macros += width * height
         else:
             cells += width * height
+            if SPARE.match(component["name"]):
+                spares += width * height
             if not TAP.match(master) and component["status"] == "PLACED":
                 placed_logic += 1
-    return 100.0 * (cells + macros) / own_area, cells, macros, own_area, placed_logic
+    return 100.0 * (cells + macros) / own_area, cells, macros, own_area, placed_logic, spares
 
 
 def read_regions(path):
@@ -101,7 +107,7 @@ def main():
             verdict(False, f"{level}/floorplan", f"no target for {level}")
             continue
         try:
-            percent, cells, macros, area, placed_logic = utilization(path, sizes)
+            percent, cells, macros, area, placed_logic, spares = utilization(path, sizes)
         except (ReadError, OSError, ValueError) as error:
             verdict(False, f"{level}/floorplan", str(error))
             continue
@@ -109,19 +115,21 @@ def main():
             verdict(False, f"{level}/floorplan", f"{path} is past the floorplan: {placed_logic} logic cells placed")
             continue
         target = TARGETS_PCT[level]
+        without = 100.0 * (cells - spares + macros) / area
         verdict(abs(percent - target) <= TOLERANCE_PCT, f"{level}/floorplan",
-                f"{percent:.1f}% ({cells:.0f} um2 cells and taps, {macros:.0f} um2 macros, {area:.0f} um2 own area), "
+                f"{percent:.1f}% with the spare cells, {without:.1f}% without ({cells:.0f} um2 cells and taps, "
+                f"{spares:.0f} um2 of them spares, {macros:.0f} um2 macros, {area:.0f} um2 own area), "
                 f"target {target:.0f}% within {TOLERANCE_PCT:.0f} point")
 
     # Report later stages without judging them
     for level, path in args.placed:
         print(f"check_utilization: reading the {level} layout {path}")
         try:
-            percent, cells, macros, area, _ = utilization(path, sizes)
+            percent, cells, macros, area, _, spares = utilization(path, sizes)
         except (ReadError, OSError, ValueError) as error:
             verdict(False, f"{level}/placed", str(error))
             continue
-        print(f"check_utilization: {level} {percent:.1f}% in {path} ({cells:.0f} um2 cells and taps, "
+        print(f"check_utilization: {level} {percent:.1f}% in {path} ({cells:.0f} um2 cells and taps, {spares:.0f} um2 spares, "
               f"{macros:.0f} um2 macros, {area:.0f} um2 own area), not judged")
 
     # Judge each region of the top after placement

@@ -39,10 +39,18 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["*"]                       # clk and the scan ports
+name = ["clk", "scan_en", "scan_in*"]   # clk and the scan inputs
 modes = ["func"]
 input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_out*"]               # from lockup latches that open on the falling edge, read only by a scan input
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
@@ -65,11 +73,16 @@ what = "unread_input"
 names = ["rq_group"]
 reason = "with the default of four lanes every read carries channel group 0, so the partition leaves the group unread; the port stays for the two-lane build"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain leaves the partition through a lockup latch on its last flop's clock, open while the clock is low, so that the next partition or the top captures it with half a cycle of hold margin"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps in scan flops after the floorplan and stitches four chains after global placement"
+reason = "the flow swaps in scan flops after the floorplan and stitches four chains, each ending on a lockup latch, after global placement"
 
 # Outline at RTL freeze
 [[goal]]

@@ -16,6 +16,9 @@ source flow/$design/pdn.tcl
 
 # Scan flops
 source flow/common/scan_swap.tcl
+
+# Spare cells, placed before the logic
+source flow/common/spares.tcl
 global_connect
 
 # Check and save

@@ -73,15 +73,24 @@ proc partition_chain {block port} {
     set net [[[$driver getInst] findITerm A] getNet]
   }
 
-  # trace back through buffers to the source
+  # Trace back through buffers and inverter pairs to the source. Timing-driven
+  # placement may have put a pair on the path, because the partition's scan
+  # output leaves on the falling edge and reaches the port before the stitch.
   set source $net
   set pin [$source getFirstOutput]
-  while {$pin ne "NULL" && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+  set inversions 0
+  while {$pin ne "NULL" && [regexp {^(BUF|INV|CKINV)} [[[$pin getInst] getMaster] getName] -> kind]} {
+    if {$kind ne "BUF"} {
+      incr inversions
+    }
     set source [[[$pin getInst] findITerm A] getNet]
     set pin [$source getFirstOutput]
   }
   if {$pin eq "NULL" || ![[[$pin getInst] getMaster] isBlock]} {
     return NULL
+  }
+  if {$inversions % 2} {
+    flow_fail "the partitions' chain to $port inverts"
   }
 
   if {$net eq $port_net} {
@@ -142,6 +151,20 @@ foreach root [lsort -unique [lmap chain $scan_chains { lindex $chain 0 }]] {
         $output connect $previous
       }
       puts $listing "$index\t[incr position]\t[$inst getName]\t$root"
+    }
+
+    # End a chain that leaves the level through a lockup latch on the last
+    # flop's clock, open while the clock is low, so that the level that
+    # captures it has half a cycle of hold margin whatever its clock skew
+    if {$scan_lockup} {
+      set last [lindex $chain end]
+      set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_$index"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block "scan_lockup_${index}_q"]
+      [$latch findITerm Q] connect $previous
+      $latch setLocation {*}[$last getLocation]
+      $latch setPlacementStatus PLACED
     }
     drive_port $block "scan_out\[$index\]" $previous
     puts "flow: chain $index on $root holds [llength $chain] flops"

@@ -14,6 +14,9 @@ set target_utilization 0.54
 set spine_width 35.0
 set macro_halo 1.08
 
+# Spare cells: groups no farther than this from any point of the free core, in um
+set spare_reach 16.0
+
 # Layers
 set min_layer M2
 set max_layer M5
@@ -43,3 +46,5 @@ set abstract 1
 
 # Scan chains: clock root and chain index
 set scan_chains {{clk 0} {clk 1} {clk 2} {clk 3}}
+# The chains leave for the top or the next partition through lockup latches
+set scan_lockup 1

@@ -25,6 +25,9 @@ set pin_side 3.6
 set bump_pitch 50.0
 set pad_size 16.0
 
+# Spare cells: groups no farther than this from any point of the free core, in um
+set spare_reach 20.0
+
 # Layers
 set min_layer M2
 set max_layer M7
@@ -67,3 +70,6 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Scan chains: clock root and chain index
 set scan_chains {{clk 0} {clk 1} {clk 2} {clk 3} {ring_clk 4}}
+# The chains end at the scan outputs, so the tester times the last flop and
+# no lockup latch is needed
+set scan_lockup 0

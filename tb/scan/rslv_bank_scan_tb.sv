@@ -156,7 +156,10 @@ module rslv_bank_scan_tb;
       @(negedge clk);
       scan_in = '0;
     end
+    // Strobe scan_out late in the low phase, as a tester does, because the
+    // lockup latch ahead of each scan output opens only at the falling edge
     @(negedge clk);
+    #(HALF_PERIOD / 2);
     for (int chain = 0; chain < CHAINS; chain++) begin
       flushed[chain] = scan_out[chain];
     end
@@ -169,6 +172,7 @@ module rslv_bank_scan_tb;
         scan_in[chain] = pattern[chain][cycle];
       end
       @(negedge clk);
+      #(HALF_PERIOD / 2);
     end
 
     for (int chain = 0; chain < CHAINS; chain++) begin
