@@ -164,7 +164,7 @@ bench-top:
 # decides. A failing check of the project's own that signoff/pending lists
 # under its target's name is counted as an open miss, as sign-off counts its
 # own listed rows.
-CI_CHECKS := bench-bank bench-top place-bank equiv-bank place-top check-floorplan check-withdrawn early-bank early-top xcheck
+CI_CHECKS := bench-bank bench-top place-bank equiv-bank place-top check-floorplan check-withdrawn early-bank early-top xcheck prove-survivors
 .PHONY: ci test
 ci test:
 	@passed=0; failed=0; missed=""; open=""; \
