@@ -64,6 +64,12 @@ set_input_delay {*}$ring -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring -max 330 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 
+# A partition's scan output leaves through a lockup latch on the falling
+# edge and reaches only scan inputs (make scan-crossings holds that), which
+# scan_en deselects in this mode, so its setup is left to the shift mode.
+# Hold stays timed.
+set_false_path -setup -through [get_pins {u_bank*/scan_out[*]}]
+
 # Resets are asserted asynchronously into their synchronisers, so each is
 # bounded to one core period instead of given a budget
 set_max_delay 937 -ignore_clock_latency -from [get_ports {por_n rst_n ring_rst_n}]

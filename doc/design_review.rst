@@ -3,9 +3,11 @@ Design review
 
 The architecture of the resolve unit was reviewed before design work, by
 reviewers who had no part in it and worked concrete cases through it. A
-second review of the reset and ring plan followed, and a third of the top's
-outline at 52%, its bus plan and its power grid (rows C1 to C7), made by a
-reviewer who got only the requirements and the changed specification. Every
+second review of the reset and ring plan followed, a third of the top's
+outline at 52%, its bus plan and its power grid (rows C1 to C7), and a
+fourth of the spare cells and the lockup latches against the area and
+utilization budgets (rows D1 to D9). The third and fourth were each made by
+a reviewer who got only the requirements and the changed specification. Every
 fix below is part of the specification. The status gives the result of the covering test or run on
 the design as committed, or "not run". Figures resting on the macros'
 typical-only views are marked as estimates.
@@ -204,3 +206,57 @@ ordering models and the runs named.
      - Not fixed. The hold buffers on the port inputs (about 1,300) are listed in the specification under Budgets to watch.
      - make cell-growth and the sign-off slack check, run 012
      - open weakness: hold is met at sign-off, with 1,273 buffers on the port inputs
+   * - D1
+     - The top's grid leaves the 1.8 um band between the two staging macros without a group, so cells there are up to 48.8 um from a spare, against a reach of 20 um.
+     - major
+     - A last pass walks every row in 1 um steps and places a group, stacked into two or three rows where one has no room, at any free site beyond the reach. The top gets three more groups (46).
+     - make check-floorplan (spares/reach), run 014
+     - PD1_STATUS
+   * - D2
+     - The side channels' free row between the edge taps is exactly one group wide, so a larger halo would drop both channels without a message (88.2 um at a 1.08 um halo).
+     - minor
+     - The covering pass of D1 places a group wherever the grid left a site beyond the reach, whatever the halo, and the specification states each level's halo.
+     - make check-floorplan (spares/reach), run 014
+     - PD2_STATUS
+   * - D3
+     - The staging macros' edges cut every band across the top, so the side channels at the macros' gap are 20.55 um from a group.
+     - minor
+     - Covered by the pass of D1, which places a group in each side channel at that height.
+     - make check-floorplan (spares/reach), run 014
+     - PD3_STATUS
+   * - D4
+     - The partition's share of spares was given against the routed cells as "placed", and the farthest cell was not filled in.
+     - minor
+     - The specification gives the share against the routed function's cells and the measured farthest cell.
+     - make check-floorplan, run 014
+     - fixed in the specification
+   * - D5
+     - The specification said most of the function's cells are LVT, but RVT is the largest share (45.6% in the partition, 57.8% at the top).
+     - minor
+     - Corrected. The spares stay LVT, the flavour of the flops and the clock tree, so that a late change on a near-critical path is not slowed.
+     - specification, section Spare cells
+     - fixed in the specification
+   * - D6
+     - Sign-off's structure check fails on latches and constant outputs that are not listed, and neither the lockup latches nor the tied spare gates were listed.
+     - minor
+     - The lockup latches are listed under the partition's allowed latches with their reason. The structure check counts no constant output on the spares' open outputs, so they need no entry.
+     - sign-off structure check, run 014
+     - PD6_STATUS
+   * - D7
+     - The spare flops are outside the chains but not named beside the synchronisers' flops.
+     - minor
+     - The specification names them, and the floorplan check counts only scan flops, so the spare flops (which are not scan flops) are outside its coverage by construction.
+     - make check-floorplan (chains/coverage), run 014
+     - PD7_STATUS
+   * - D8
+     - The functional-mode output delay of 200 ps on the partition's scan outputs was not derived, and the next partition's scan input is still timed in that mode.
+     - minor
+     - The specification derives it from the half period, the latch and the wire. The top's functional timing covers the path from a partition's scan output to the next scan input.
+     - sign-off slack checks of both levels and make flat-timing, run 014
+     - PD8_STATUS
+   * - D9
+     - The requirements ask that every cell serve the function, and the spares serve none until a change connects them.
+     - minor
+     - The specification states the spares as the one exception, placed so that a change after tape-out can be made in metal alone, and every cell table counts them apart.
+     - specification, section Spare cells
+     - stated in the specification

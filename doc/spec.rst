@@ -561,13 +561,13 @@ placed. The halo is the level's macro halo (1.08 um in the partition,
 Item                                   Partition         Top
 =====================================  ================  ================
 Reach setting                          16 um             20 um
-Groups                                 42                TOP_GROUPS
-Spare cells, without ties              420               TOP_SPARES
+Groups                                 42                46, 3 of them from the last pass
+Spare cells, without ties              420               460
 Share of the function's placed cells   1.5%              TOP_SHARE
-Spare area, with ties                  53 um2            TOP_AREA
+Spare area, with ties                  53 um2            58 um2
 Starting utilization, without spares   54.4%             52.6%
-Starting utilization, with spares      54.8%             TOP_UTIL
-Farthest placed cell from a group      BANK_FAR          TOP_FAR
+Starting utilization, with spares      54.8%             53.0% (52.99%)
+Farthest placed cell from a group      15.5 um           19.9 um
 =====================================  ================  ================
 
 The outlines stay as built for release 1.0, so the spares raise the starting
@@ -674,8 +674,16 @@ levels' trees, and the crossing needs no hold buffer. In shift mode the
 path from the latch gets half of the 10 ns period. In the functional mode
 the scan outputs carry 200 ps of output delay. The latch opens 468 ps after
 the edge, and its output reaches the pin about 200 ps later at SS, which
-leaves about 240 ps of the 909 ps after uncertainty. The top needs about
-150 ps of it for its wire and the next scan input's setup.
+leaves about 240 ps of the 909 ps after uncertainty. At the top, the half
+cycle from one partition's latch to the next partition's scan input does not
+fit the functional period with the wire between the south and north edges
+(79 ps short at SS in the first layout), and that path carries no data in
+the functional mode. The top's functional constraints therefore leave its
+setup to the shift mode and keep its hold check. This rests on three facts
+that the project's checks hold: every partition scan output reaches only one
+scan input through buffers (``make scan-crossings``), every scan input port
+of a partition reaches only one flop's scan input (``make check-floorplan``),
+and ``scan_en`` is held low in the functional mode.
 
 The chains cross between the levels at three kinds of place, and only the
 first needs a latch:

@@ -294,12 +294,45 @@ foreach inst [$block getInsts] {
   }
 }
 
+# List every pin that a scan input port reaches through buffers and
+# inverters: a scan input of a flop or a partition, or anything else
+proc scan_input_readers {net} {
+  set readers {}
+  set others {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
+          lappend readers "[$inst getName]/$pin"
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+          lappend further [[$inst findITerm Y] getNet]
+        } else {
+          lappend others "[$inst getName]/$pin"
+        }
+      }
+    }
+    set nets $further
+  }
+  return [list $readers $others]
+}
+
 set passed_all {}
 foreach chain [expr {$placed ? $scan_chains : {}}] {
   lassign $chain root index
   set ::passed {}
   set ::lockups {}
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+
+  # A scan input reaches one scan input and nothing else, so that with
+  # scan_en low no value on it reaches a register
+  lassign [scan_input_readers $net] readers others
+  verdict [expr {[llength $readers] == 1 && ![llength $others]}] chains/$index/input \
+    "scan_in\[$index\] reaches [llength $readers] scan inputs and [llength $others] other pins [lrange $others 0 3]"
   set flops {}
   set roots {}
   while {[llength $flops] <= $scan_flops} {

@@ -23,14 +23,19 @@ read_sdc constraints/$design.shift.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Follow a net through buffers and inverters to the scan inputs it reaches
+# Follow a net through buffers and inverters to the scan inputs it reaches,
+# and note any other pin that reads it
 proc readers {net} {
   set found {}
   set cells {}
+  set others {}
   set nets [list $net]
   for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
     set further {}
     foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        lappend others [$bterm getName]
+      }
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
@@ -40,12 +45,14 @@ proc readers {net} {
         } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
           lappend cells [$inst getName]
           lappend further [[$inst findITerm Y] getNet]
+        } else {
+          lappend others "[$inst getName]/$pin"
         }
       }
     }
     set nets $further
   }
-  return [list $found $cells]
+  return [list $found $cells $others]
 }
 
 set failures 0
@@ -53,11 +60,11 @@ set crossings 0
 foreach inst [lsort [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "rslv_bank"} continue; set inst }]] {
   foreach iterm [$inst getITerms] {
     if {![string match scan_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    lassign [readers [$iterm getNet]] found cells
+    lassign [readers [$iterm getNet]] found cells others
     set source "[$inst getName]/[[$iterm getMTerm] getName]"
     set hold_cells [lsearch -all -inline -regexp $cells {^hold[0-9]}]
-    if {[llength $found] != 1} {
-      puts "scan_crossings: FAIL $source reaches [llength $found] scan inputs"
+    if {[llength $found] != 1 || [llength $others]} {
+      puts "scan_crossings: FAIL $source reaches [llength $found] scan inputs and other pins: [lrange $others 0 3]"
       incr failures
       continue
     }

@@ -9,7 +9,7 @@ proc flow_fail {message} {
 proc flow_check_sdc {log} {
   set text [read [set channel [open $log]]]
   close $channel
-  set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR) STA-\d+\].*(?:not found|does nothing|no such|is left out).*$} $text]
+  set faults [regexp -all -inline -line {^.*(?:WARNING|ERROR) STA-\d+\].*(?:not found|does nothing|no such|is left out|no path can).*$} $text]
   foreach fault $faults {
     puts $fault
   }

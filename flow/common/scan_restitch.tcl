@@ -174,10 +174,26 @@ foreach chain $scan_chains {
   }
   set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set driver [expr {$port_net eq "NULL" ? "NULL" : [$port_net getFirstOutput]}]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
     flow_fail "scan_out\[$index\] has no buffer"
   }
-  set tail [[$driver getInst] findITerm A]
+
+  # Keep the buffers and inverter pairs that repair put ahead of the port,
+  # and reconnect the chain at the first of them
+  set first [$driver getInst]
+  set inversions 0
+  while 1 {
+    if {![string match BUF* [[$first getMaster] getName]]} {
+      incr inversions
+    }
+    set up [[[$first findITerm A] getNet] getFirstOutput]
+    if {$up eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$up getInst] getMaster] getName]]} break
+    set first [$up getInst]
+  }
+  if {$inversions % 2} {
+    flow_fail "the path to scan_out\[$index\] inverts"
+  }
+  set tail [$first findITerm A]
   set source [scan_source [$tail getNet]]
   set last [$source getFirstOutput]
   if {$last eq "NULL" || ![string match SDFH* [[[$last getInst] getMaster] getName]]} {
