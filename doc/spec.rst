@@ -618,7 +618,11 @@ Clocks
 
 ``clk`` is balanced at the top over the partitions' ``clk`` pins, the top's
 registers and the staging macros, against the partitions' own insertion delay
-from their timing views. ``ring_clk`` has a small tree near the south pins.
+from their timing views. Once the tree is built, the registers that capture
+the input ports are hung one buffer higher in it, where hold into them asks
+for it and the paths they launch, their setup and the port skew limit allow,
+because their budgets count from the mean arrival with a minimum input delay
+of 0 (run 016). ``ring_clk`` has a small tree near the south pins.
 The only crossings are between the ring node and the core, through the
 four-phase handshake and ``rslv_sync``, and the reset echoes between the
 domains. In ``shift`` both clocks are 10.0 ns and ``scan_en`` is 1. The
@@ -761,9 +765,11 @@ Budgets to watch
   (about five an input, about 1,400 per partition), scan hold buffers and
   clock buffers come on top of the synthesised count.
 * At the top, hold on the port inputs. Their budgets count from the
-  registers' mean clock arrival, and the load-return and command registers
-  are clocked later, so about 1,300 hold buffers stand on the port inputs
-  (run 012).
+  registers' mean clock arrival with a minimum input delay of 0. The clock
+  stage moves the registers behind them earlier where it can, and about
+  1,700 hold buffers remain on the input ports, 1,100 of them on ``sw_*``
+  behind the gates of ``u_sw_input``, whose enables have no setup slack
+  to give (run 016).
 
 Verification
 ------------

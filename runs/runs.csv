@@ -44,3 +44,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 012,rslv_top,D: with the grid of run 011 (flow timing),0.021,0.000,0.006,0,0,,51300,commit 8be9b1f
 013,rslv_bank,release run: make signoff from a clean checkout,0.023,0.000,0.010,0,0,4201.3,28511,commit 8be9b1f
 013,rslv_top,release run: make signoff from a clean checkout,0.026,0.000,0.008,0,0,8108.7,51300,commit 8be9b1f
+015,rslv_top,port-input registers clocked early on the layout of release 1.0 (sign-off slack),0.042,0.000,0.003,0,0,,50880,working tree after 52c15ad

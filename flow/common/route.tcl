@@ -96,6 +96,20 @@ flow_write $results 6_1_global
 # Route in detail
 detailed_route -output_drc $results/$stage.drc.rpt -verbose 1
 
+# Route again where the first call gives up with violations at pins and
+# crowded corners: a second call starts from the routed wires and moves
+# their neighbours too (the top near the staging macros in run 016)
+set violations 0
+if {[file exists $results/$stage.drc.rpt]} {
+  set channel [open $results/$stage.drc.rpt]
+  set violations [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+}
+if {$violations > 0} {
+  puts "flow: $violations routing violations after the first call, routing again"
+  detailed_route -output_drc $results/$stage.drc.rpt -verbose 1
+}
+
 # Check antennas by the technology's rules
 set antennas [check_antennas -report_file $results/$stage.antenna.rpt]
 puts "flow: $antennas antenna violations"

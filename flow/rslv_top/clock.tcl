@@ -16,6 +16,9 @@ clock_tree_synthesis \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40
 
+# Clock the port-input registers early
+source flow/rslv_top/port_clock.tcl
+
 # Stitch the chains again now that the leaves are known. The stitch at
 # placement follows location alone, and a shift path between two leaves,
 # or two gated subtrees, took most of the top's hold buffers.
