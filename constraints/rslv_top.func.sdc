@@ -67,8 +67,12 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 # A partition's scan output leaves through a lockup latch on the falling
 # edge and reaches only scan inputs (make scan-crossings holds that), which
 # scan_en deselects in this mode, so its setup is left to the shift mode.
-# Hold stays timed.
-set_false_path -setup -through [get_pins {u_bank*/scan_out[*]}]
+# Hold stays timed. The path exists only with the partition's timing view,
+# which synthesis, with the partition as a black box, does not read.
+if {[llength [get_lib_cells -quiet */rslv_bank]]} {
+  # Setup of the scan paths out of the partitions, left to the shift mode
+  set_false_path -setup -through [get_pins {u_bank*/scan_out[*]}]
+}
 
 # Resets are asserted asynchronously into their synchronisers, so each is
 # bounded to one core period instead of given a budget

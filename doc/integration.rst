@@ -211,6 +211,43 @@ against the specification's macro powers. With those powers alone the block
 would draw about 137.8 mW (197.85 mW less the 60.05 mW of Liberty macro
 power), but the IR drop was not analysed at that power.
 
+Scan and lockup latches
+-----------------------
+
+The block has five scan chains (``scan_in[4:0]``, ``scan_out[4:0]``), which
+shift at 10 ns with ``scan_en`` at 1 and both clocks running. Chains 0 to 3
+run on ``clk``: each enters at ``scan_in[N]`` into ``u_bank0``, passes the
+four partitions from west to east, and ends on the top's own flops at
+``scan_out[N]``. Chain 4 runs on ``ring_clk`` through the top alone. The
+chain lengths are listed in ``scan_chains.tsv`` of each level's build
+folder. Every scan flop passes on its inverted output, so a chain of odd
+length inverts.
+
+Each partition chain ends on a lockup latch (``scan_lockup_N``, open while
+the clock is low) ahead of the partition's ``scan_out[N]``, so the next
+partition or the top's first flop captures its data half a cycle after the
+launching edge. The top's own chains start after the partitions and end at
+the ports, so their ends need no latch. You drive ``scan_in`` and strobe
+``scan_out`` within the shift mode's 3.0 ns budgets. Where you test a
+partition alone, its ``scan_out`` changes after the falling edge, so strobe
+it late in the cycle. In the functional mode ``scan_en`` must be held at 0,
+and the constraints then leave the setup of the paths from one partition's
+scan output to the next scan input to the shift mode.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a functional change after tape-out in the
+metal layers alone: 420 in each partition and 460 at the top, in groups of
+ten with their own tie cell (specification, section Spare cells). Each group
+holds two ``INVx2``, a ``BUFx4``, two ``NAND2x1``, a ``NOR2x1``, an
+``AOI22x1``, an ``OAI22x1``, an ``XOR2x2`` and a ``DFFHQNx1``, all LVT.
+Every input is tied low, every output is open, and the flop's clock pin is on
+``clk``. Their instances are named ``spare_G_KIND`` and are fixed in place.
+They draw leakage and, for the flops, clock power, which the power figures
+under Supply include. Keep their names when you flatten the block, so that a
+later change can find them.
+
 Hand-off views
 --------------
 
