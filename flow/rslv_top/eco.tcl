@@ -81,7 +81,17 @@ report_worst_slack -min
 # and the sign-off extraction left those paths 4 ps short.
 set eco_setup_margin 20
 global_route -start_incremental
+
+# Mend hold on the load-return inputs with 20 ps more margin than
+# elsewhere, by taking their minimum input delays 20 ps early for the repair
+# alone. The sign-off's timing of these paths into the gated first stage read
+# up to 18 ps less hold slack than the flow's, and missed by 5.8 ps, while
+# every other input port kept 8 ps or more (run 016).
+set eco_port_hold_margin 20
+set port_inputs [get_ports -filter "direction==input" {lr_in_*}]
+set_input_delay {*}$::core -min -$eco_port_hold_margin $port_inputs
 repair_timing -hold -hold_margin $eco_hold_margin
+set_input_delay {*}$::core -min 0 $port_inputs
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $eco_setup_margin
 detailed_placement
