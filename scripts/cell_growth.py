@@ -186,7 +186,7 @@ def main():
         return rows
 
     header = ["Class"] + STAGES[1:] + ["All"]
-    grown = {stage: [row for row in added[stage] if row["kind"] != "fill"] for stage in STAGES[1:]}
+    grown = {stage: [row for row in added[stage] if row["kind"] not in ("fill", "spare")] for stage in STAGES[1:]}
     report.append(table(header, by_stage("class", CLASSES, CLASS_NAMES, grown)))
     report.append(table(["Class, um2"] + STAGES[1:] + ["All"], by_stage("class", CLASSES, CLASS_NAMES, grown, area=True)))
     report.append(table(["Kind"] + STAGES[1:] + ["All"], by_stage("kind", KINDS, KIND_NAMES, added)))
@@ -195,7 +195,7 @@ def main():
     # Kind against class for the cells that stand in the final layout
     final = stages["6_final"]
     synthesized = stages["1_synth"]
-    grown_final = [row for name, row in final.items() if name not in synthesized and row["kind"] not in ("fill", "tap")]
+    grown_final = [row for name, row in final.items() if name not in synthesized and row["kind"] not in ("fill", "tap", "spare")]
     kinds = [kind for kind in KINDS if any(row["kind"] == kind for row in grown_final)]
     rows = []
     for item in CLASSES:
