@@ -167,6 +167,7 @@ foreach {name previous} $previous_of {
 
 # Find the buffer ahead of each scan output port, which the last flop drives
 set tails {}
+set tail_pins {}
 foreach chain $scan_chains {
   lassign $chain root index
   if {![dict exists $heads $index]} {
@@ -179,20 +180,38 @@ foreach chain $scan_chains {
   }
 
   # Keep the buffers and inverter pairs that repair put ahead of the port,
-  # and reconnect the chain at the first of them
+  # and reconnect the chain at the first of them. Only cells that serve the
+  # scan path alone are kept: the climb stops below a cell whose output also
+  # feeds the function, since repair may take the port's signal from an
+  # inverter of the last flop's output that its logic shares. The chain is
+  # reconnected at the highest of the kept cells below which the path does
+  # not invert.
   set first [$driver getInst]
   set inversions 0
+  set kept {}
   while 1 {
     if {![string match BUF* [[$first getMaster] getName]]} {
       incr inversions
     }
-    set up [[[$first findITerm A] getNet] getFirstOutput]
+    if {$inversions % 2 == 0} {
+      set kept $first
+    }
+    set net [[$first findITerm A] getNet]
+    set up [$net getFirstOutput]
     if {$up eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$up getInst] getMaster] getName]]} break
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads != 1} break
     set first [$up getInst]
   }
-  if {$inversions % 2} {
-    flow_fail "the path to scan_out\[$index\] inverts"
+  if {$kept eq ""} {
+    flow_fail "the path to scan_out\[$index\] inverts in its own cells"
   }
+  set first $kept
   set tail [$first findITerm A]
   set source [scan_source [$tail getNet]]
   set last [$source getFirstOutput]
@@ -200,6 +219,70 @@ foreach chain $scan_chains {
     flow_fail "scan_out\[$index\] is not driven from a flop"
   }
   dict set tails $index $tail
+  dict set tail_pins "[[$tail getInst] getName]/A" 1
+}
+
+# Note the net on every input pin but the flops' scan inputs, so that the
+# stitch can be shown to leave the function's connections as they were
+proc function_pins {block} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    set flop [string match SDFH* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$flop && $pin eq "SI"} continue
+      set net [$iterm getNet]
+      dict set pins "[$inst getName]/$pin" [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  return $pins
+}
+set function_before [function_pins $block]
+
+# The buffers and inverters whose outputs reach only scan inputs, scan
+# output ports or other such cells serve the scan paths alone
+proc scan_only_cells {block} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      dict set cells [$inst getName] $inst
+    }
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name inst} $cells {
+      set net [[$inst findITerm Y] getNet]
+      set only [expr {$net ne "NULL"}]
+      if {$only} {
+        foreach bterm [$net getBTerms] {
+          if {![string match {scan_out*} [$bterm getName]]} {
+            set only 0
+          }
+        }
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set load [$iterm getInst]
+          set pin [[$iterm getMTerm] getName]
+          if {[string match SDFH* [[$load getMaster] getName]] && $pin eq "SI"} continue
+          if {[dict exists $cells [$load getName]]} continue
+          set only 0
+        }
+      }
+      if {!$only} {
+        dict unset cells $name
+        set changed 1
+      }
+    }
+  }
+  return $cells
+}
+set scan_only [scan_only_cells $block]
+foreach pin [dict keys $tail_pins] {
+  if {![dict exists $scan_only [string range $pin 0 end-2]]} {
+    flow_fail "the chain would end on $pin, whose cell also serves the function"
+  }
 }
 
 # Take the old chains apart
@@ -302,6 +385,21 @@ while {$changed} {
     set changed 1
   }
 }
+# Every input pin kept its net, but the pins of scan-only cells that the
+# chains end on and the pins of the old chains' cells that are now gone
+set moved {}
+set function_after [function_pins $block]
+dict for {pin net} $function_before {
+  if {![dict exists $function_after $pin]} continue
+  if {[dict exists $tail_pins $pin] && [dict exists $scan_only [string range $pin 0 end-2]]} continue
+  if {[dict get $function_after $pin] ne $net} {
+    lappend moved $pin
+  }
+}
+if {[llength $moved]} {
+  flow_fail "the stitch moved [llength $moved] pins of the function: [lrange $moved 0 9]"
+}
+puts "flow: every input pin of the function kept its net"
 set scale [$block getDbUnitsPerMicron]
 puts "flow: shift paths between clock leaves $before_changes before, $after_changes after"
 puts [format "flow: flop to flop scan wire %.0f um before, %.0f um after" \
