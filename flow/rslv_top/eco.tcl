@@ -48,24 +48,30 @@ read_db $results/$start.odb
 # notes on arcs that its XOR cells lack stay out of the constraint check
 report_tns > $results/$stage.corners.log
 
-# Read the constraints with the tree built
-set ::clock_tree_built 1
-log_begin $results/$stage.sdc.log
-read_sdc $sdc
-log_end
-flow_check_sdc $results/$stage.sdc.log
-set_propagated_clock [all_clocks]
-
 # Wires and cells
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {DFFHQx4_* DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*}
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
-# Time on extracted wires, functional mode and then with scan enable free
+# Extract the wires, and then read the constraints with the tree built.
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Read before the wires, as
+# the sign-off does not, the pick rested on cell delays alone, and hold on
+# the load-return inputs read about 25 ps better here than at sign-off.
+# Read after them, the two differ by about 1.3 ps (run 017).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/$stage.before.spef
 read_spef $results/$stage.before.spef
+set ::clock_tree_built 1
+log_begin $results/$stage.sdc.log
+read_sdc $sdc
+log_end
+flow_check_sdc $results/$stage.sdc.log
+set_propagated_clock [all_clocks]
+puts "flow: port budgets count from [get_full_name [lindex $::core end]]"
+
+# Time on extracted wires, functional mode and then with scan enable free
 puts "flow: before the ECO, functional mode"
 report_worst_slack -max
 report_worst_slack -min
@@ -82,16 +88,7 @@ report_worst_slack -min
 set eco_setup_margin 20
 global_route -start_incremental
 
-# Mend hold on the load-return inputs with 20 ps more margin than
-# elsewhere, by taking their minimum input delays 20 ps early for the repair
-# alone. The sign-off's timing of these paths into the gated first stage read
-# up to 18 ps less hold slack than the flow's, and missed by 5.8 ps, while
-# every other input port kept 8 ps or more (run 016).
-set eco_port_hold_margin 20
-set port_inputs [get_ports -filter "direction==input" {lr_in_*}]
-set_input_delay {*}$::core -min -$eco_port_hold_margin $port_inputs
 repair_timing -hold -hold_margin $eco_hold_margin
-set_input_delay {*}$::core -min 0 $port_inputs
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $eco_setup_margin
 detailed_placement
