@@ -153,6 +153,10 @@ proc clock_rehang {iterm net} {
   $iterm connect $net
 }
 
+# Each move is noted as the pin that moved, the net that it left and the
+# registers that it moved, so that a move can be taken back
+set moves {}
+
 # Move each gate as far as every port register under it and the gate's
 # enable allow. A gate that can't move leaves its registers to their leaves.
 set moved_gates 0
@@ -179,6 +183,7 @@ dict for {gate registers} $gate_groups {
       lassign $above net gain
       puts [format "flow: gate %s of %d port registers hung on %s, %.1f ps earlier of %.1f allowed" \
         $gate [expr {[llength $registers] / 3}] [$net getName] $gain $shift]
+      lappend moves [list $gate_clock [[$gate_clock getNet] getName] [lmap {clock_pin w l} $registers { set clock_pin }]]
       clock_rehang $gate_clock $net
       incr moved_gates
       continue
@@ -212,9 +217,11 @@ dict for {leaf registers} $leaf_groups {
   if {![llength $movers]} continue
   set clock_pins [lmap {clock_pin want limit} $movers { set clock_pin }]
   if {[llength [$leaf_net getITerms]] == [llength $clock_pins] + 1} {
+    lappend moves [list $leaf_input [[$leaf_input getNet] getName] $clock_pins]
     clock_rehang $leaf_input $net
   } else {
     foreach clock_pin $clock_pins {
+      lappend moves [list $clock_pin $leaf $clock_pin]
       clock_rehang $clock_pin $net
     }
     set pins [lmap clock_pin $clock_pins { get_pins [[$clock_pin getInst] getName]/[[$clock_pin getMTerm] getName] }]
@@ -227,6 +234,26 @@ dict for {leaf registers} $leaf_groups {
   incr moved_registers [llength $clock_pins]
 }
 puts "flow: $moved_gates gates and $moved_registers registers on $moved_leaves leaves moved to earlier nets"
+
+# Time the moved tree, and take back each move that left one of its
+# registers further from the mean than the limit: the gain was estimated on
+# the tree before the moves, and a moved register's own buffer drives a
+# lighter load than its leaf did
+estimate_parasitics -placement
+set clock_mean [mean_clock_arrival clk]
+set taken_back 0
+foreach move $moves {
+  lassign $move pin net_name clock_pins
+  set earliest [tcl::mathfunc::min {*}[lmap clock_pin $clock_pins { expr {[pin_arrival $clock_pin] - $clock_mean} }]]
+  if {$earliest >= -$port_skew_limit} continue
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    flow_fail "the net $net_name that [[$pin getInst] getName] left is gone"
+  }
+  clock_rehang $pin $net
+  incr taken_back [llength $clock_pins]
+}
+puts [format "flow: %d registers moved back, which stood more than %.1f ps before the mean" $taken_back $port_skew_limit]
 
 # Take away the buffers of the tree that the moves left without loads
 set removed 0
