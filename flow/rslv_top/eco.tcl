@@ -88,6 +88,11 @@ report_worst_slack -min
 set eco_setup_margin 20
 global_route -start_incremental
 
+# Mend slew and load first, on the extracted wires, so that the hold repair
+# sees the final drivers. A hold buffer of the route stage, placed away from
+# the weak sum output of a full adder, left 366 ps of slew against 320 ps at
+# the sign-off (run 017), so 10% of each limit is kept in hand.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $eco_setup_margin
@@ -112,6 +117,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/$stage.spef
 read_spef $results/$stage.spef
 report_checks -path_delay min -group_path_count 20 > $results/$stage.hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $results/$stage.slew.rpt
+puts "flow: after the ECO, [llength [regexp -all -inline {VIOLATED} [read [open $results/$stage.slew.rpt]]]] slew and load violations"
 puts "flow: after the ECO, scan enable free"
 report_worst_slack -min
 set_case_analysis 0 [get_ports scan_en]
