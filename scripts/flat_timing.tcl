@@ -170,6 +170,15 @@ set_propagated_clock [all_clocks]
 # double derate that the partition's own constraints give them
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# The top's functional constraints leave the setup of the scan paths out of
+# the partitions' lockup latches to the shift mode, but only where the
+# partition is a timing view, so that synthesis, which reads it as a black
+# box, is not touched. Read flat, the partition is a netlist, and the same
+# exception is given here on its scan output pins.
+if {$mode eq "func"} {
+  set_false_path -setup -through [get_pins {u_bank*/scan_out[*]}]
+}
 puts "flat: read $sdc, clocks propagated"
 
 # Stop on an endpoint that no constraint reaches, where it has a path.
