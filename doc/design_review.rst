@@ -13,8 +13,8 @@ the design as committed, or "not run". Figures resting on the macros'
 typical-only views are marked as estimates.
 
 The statuses below are from the testbenches and flow runs of run 008 (RTL
-frozen at commit 2220504), from the layouts of runs 011 and 012, and from the
-ordering models and the runs named.
+frozen at commit 2220504), from the layouts of runs 011 and 012, from the
+release 1.1 run (run 017), and from the ordering models and the runs named.
 
 .. list-table::
    :header-rows: 1
@@ -204,31 +204,31 @@ ordering models and the runs named.
      - Hold on the port inputs is not mended by the chain stitch or lockups: the input budgets count from the registers' mean arrival, and the command and load-return registers are clocked later.
      - minor
      - Partly fixed. The clock stage hangs the registers behind the input ports one buffer higher in the tree where their other paths and the port skew limit allow. The remaining hold buffers on the input ports are listed in the specification under Budgets to watch.
-     - make cell-growth and the sign-off slack and clocks checks, runs 015 and 016
-     - PC7_STATUS
+     - make cell-growth and the sign-off slack and clocks checks, runs 015 to 017
+     - partly fixed: 1,462 hold buffers on the port-input classes against 2,065 in release 1.0 (868 top ports, 594 load return), port skew 41.0 ps against 46.85 ps, hold met at sign-off, run 017
    * - D1
      - The top's grid leaves the 1.8 um band between the two staging macros without a group, so cells there are up to 48.8 um from a spare, against a reach of 20 um.
      - major
      - A last pass walks every row in 1 um steps and places a group, stacked into two or three rows where one has no room, at any free site beyond the reach. The top gets three more groups (46).
-     - make check-floorplan (spares/reach), run 016
-     - PD1_STATUS
+     - make check-floorplan (spares/reach), run 017
+     - pass: every placed cell within 19.7 um of a group (at most 24.0 um), 46 groups, run 017
    * - D2
      - The side channels' free row between the edge taps is exactly one group wide, so a larger halo would drop both channels without a message (88.2 um at a 1.08 um halo).
      - minor
      - The covering pass of D1 places a group wherever the grid left a site beyond the reach, whatever the halo, and the specification states each level's halo.
-     - make check-floorplan (spares/reach), run 016
-     - PD2_STATUS
+     - make check-floorplan (spares/reach), run 017
+     - pass: every placed cell within 19.7 um of a group, run 017
    * - D3
      - The staging macros' edges cut every band across the top, so the side channels at the macros' gap are 20.55 um from a group.
      - minor
      - Covered by the pass of D1, which places a group in each side channel at that height.
-     - make check-floorplan (spares/reach), run 016
-     - PD3_STATUS
+     - make check-floorplan (spares/reach), run 017
+     - pass: every placed cell within 19.7 um of a group, run 017
    * - D4
      - The partition's share of spares was given against the routed cells as "placed", and the farthest cell was not filled in.
      - minor
      - The specification gives the share against the routed function's cells and the measured farthest cell.
-     - make check-floorplan, run 016
+     - make check-floorplan, run 017
      - fixed in the specification
    * - D5
      - The specification said most of the function's cells are LVT, but RVT is the largest share (45.6% in the partition, 57.8% at the top).
@@ -240,20 +240,20 @@ ordering models and the runs named.
      - Sign-off's structure check fails on latches and constant outputs that are not listed, and neither the lockup latches nor the tied spare gates were listed.
      - minor
      - The lockup latches are listed under the partition's allowed latches with their reason. The structure check counts no constant output on the spares' open outputs, so they need no entry.
-     - sign-off structure check, run 016
-     - PD6_STATUS
+     - sign-off structure check, run 017
+     - pass at both levels, run 017
    * - D7
      - The spare flops are outside the chains but not named beside the synchronisers' flops.
      - minor
      - The specification names them, and the floorplan check counts only scan flops, so the spare flops (which are not scan flops) are outside its coverage by construction.
-     - make check-floorplan (chains/coverage), run 016
-     - PD7_STATUS
+     - make check-floorplan (chains/coverage), run 017
+     - pass: 4,639 of 4,639 partition and 11,018 of 11,018 top scan flops in a chain, run 017
    * - D8
      - The functional-mode output delay of 200 ps on the partition's scan outputs was not derived, and the next partition's scan input is still timed in that mode.
      - minor
-     - The specification derives it from the half period, the latch and the wire. The top's functional timing covers the path from a partition's scan output to the next scan input.
-     - sign-off slack checks of both levels and make flat-timing, run 016
-     - PD8_STATUS
+     - The specification derives it from the half period, the latch and the wire. The top's functional timing keeps the hold of the path from a partition's scan output to the next scan input and leaves its setup to the shift mode, since ``scan_en`` deselects it there.
+     - sign-off slack checks of both levels and make flat-timing, run 017
+     - pass at sign-off: setup +35.2 ps partition and +26.6 ps top at SS, hold +10.3 and +1.0 ps at FF; flat timing passed (+26.6 ps, +3.5 ps) once its script gave the top's exception on these paths, run 017
    * - D9
      - The requirements ask that every cell serve the function, and the spares serve none until a change connects them.
      - minor

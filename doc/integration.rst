@@ -174,32 +174,32 @@ Mesh          M8 and M9 straps of 2.0 um, M6 and M7 straps down to the
               partitions' M5 straps
 ============  =========================================================
 
-The block draws 197.85 mW at the typical corner (0.7 V), which is 283 mA
-into VDD and out of VSS, an estimate from run 013. The top's own cells and
-the staging macros take their activity from the top testbench's run
-``+test=workload``. Each partition counts with the 41.05 mW (58.6 mA) of its
-own sign-off, on the partition testbench's run ``+test=stream``. The block
-used a static drop of 1.70% on VDD and 1.92% on VSS at the top and 0.23% and
-0.31% in the partitions.
+The block draws 198.59 mW at the typical corner (0.7 V), which is 284 mA
+into VDD and out of VSS, an estimate from run 017 (release 1.1). The top's
+own cells and the staging macros take their activity from the top
+testbench's run ``+test=workload``. Each partition counts with the 41.23 mW
+(58.9 mA) of its own sign-off, on the partition testbench's run
+``+test=stream``. The block used a static drop of 1.71% on VDD and 1.92% on
+VSS at the top and 0.19% and 0.30% in the partitions.
 
 The IR-drop limit of 2.5% per rail is shared as 0.4% inside a partition and
 2.1% at the top. The specification takes each 256x64 macro at 4 mW and each
 128x64 at 2 mW. The sign-off adds these figures to the power that each
 macro's own typical Liberty view gives at the workload's activity, so every
-macro counts with both. The power reports of run 013 split the power as
+macro counts with both. The power reports of run 017 split the power as
 follows, and the IR drop was analysed at these powers.
 
 ====================================  ================  ================  =========
 Part                                  Partition, each   Top's own         Block
 ====================================  ================  ================  =========
-Macros, Liberty power                 12.06 mW          11.79 mW          60.05 mW
-                                      (4 x 3.01 to      (2 x 5.89 and
-                                      3.02 mW)          5.91 mW)
+Macros, Liberty power                 12.06 mW          11.79 mW          60.04 mW
+                                      (4 x 3.01 to      (2 x 5.88 and
+                                      3.02 mW)          5.90 mW)
 Macros, figure added per macro        16.00 mW          4.00 mW           68.00 mW
                                       (4 x 4 mW)        (2 x 2 mW)
-Registers and logic                   11.29 mW          13.44 mW          58.61 mW
-Clock network                         1.70 mW           4.41 mW           11.20 mW
-Total                                 41.05 mW          33.64 mW          197.85 mW
+Registers and logic                   11.30 mW          13.59 mW          58.79 mW
+Clock network                         1.86 mW           4.30 mW           11.76 mW
+Total                                 41.23 mW          33.68 mW          198.59 mW
 ====================================  ================  ================  =========
 
 The block's column adds four partitions to the top's own part, and its rows
@@ -208,7 +208,7 @@ about 7.9 mW, against the specification's 4 mW and 2 mW. A partition's
 macros take 28.06 mW instead of 16 mW, and the top's two take 15.79 mW
 instead of 4 mW. The sign-off's power and IR drop are therefore conservative
 against the specification's macro powers. With those powers alone the block
-would draw about 137.8 mW (197.85 mW less the 60.05 mW of Liberty macro
+would draw about 138.5 mW (198.59 mW less the 60.04 mW of Liberty macro
 power), but the IR drop was not analysed at that power.
 
 Scan and lockup latches
@@ -245,7 +245,8 @@ holds two ``INVx2``, a ``BUFx4``, two ``NAND2x1``, a ``NOR2x1``, an
 Every input is tied low, every output is open, and the flop's clock pin is on
 ``clk``. Their instances are named ``spare_G_KIND`` and are fixed in place.
 They draw leakage and, for the flops, clock power, which the power figures
-under Supply include. Keep their names when you flatten the block, so that a
+under Supply include. The spare flops are sinks of the clock tree: at the
+top a trial with them off the tree built 163 fewer clock buffers (run 017). Keep their names when you flatten the block, so that a
 later change can find them.
 
 Hand-off views

@@ -156,9 +156,10 @@ The top's own logic is about two and a half times the plan's estimate of
 30,000-cell setting. Most of the excess is in three places: the four
 constant-weight lanes of the custom adder tree (about 7,200 cells), the
 result FIFOs of the gather, and the twelve sRGB encoders of the conversion
-(R, G and B of four pixels). The layout adds a third: 9,010 placement and
-setup buffers, 4,812 hold buffers, 1,014 clock buffers and 1,129 slew and
-load buffers (run 012, ``make cell-growth``). These figures are as measured.
+(R, G and B of four pixels). The layout adds a third: in release 1.1, 6,255
+placement and setup buffers, 4,535 hold buffers, 1,222 clock buffers and 787
+slew and load buffers, with the spare cells counted apart (run 017, ``make
+cell-growth``). These figures are as measured.
 
 RTL freeze
 ~~~~~~~~~~
@@ -563,16 +564,20 @@ Item                                   Partition         Top
 Reach setting                          16 um             20 um
 Groups                                 42                46, 3 of them from the last pass
 Spare cells, without ties              420               460
-Share of the function's placed cells   1.5%              TOP_SHARE
+Share of the function's routed cells   1.5% of 28,324    0.9% of 51,780, 1.2% of the 38,973 synthesized
 Spare area, with ties                  53 um2            58 um2
 Starting utilization, without spares   54.4%             52.6%
 Starting utilization, with spares      54.8%             53.0% (52.99%)
-Farthest placed cell from a group      15.5 um           19.9 um
+Farthest placed cell from a group      15.5 um           19.7 um
+Figures from run                       017               017
 =====================================  ================  ================
 
 The outlines stay as built for release 1.0, so the spares raise the starting
 utilization of each level. Both stay within a point of the specification's
-54% and 52%, the tolerance of the utilization check. The floorplan check
+54% and 52%, the tolerance of the utilization check. That bound sets the
+top's reach: at 16 um, as in the partition, the top would need about 60
+groups and start at 53.1%, so its spares are 0.9% of its routed cells
+against 1.5% in the partition. The floorplan check
 (``make check-floorplan``) holds every group to ten cells, fixed, with tied
 inputs, open outputs and the flop on ``clk``, and every placed cell to
 within the reach plus 4 um of a group.
@@ -622,7 +627,9 @@ from their timing views. Once the tree is built, the registers that capture
 the input ports are hung one buffer higher in it, where hold into them asks
 for it and the paths they launch, their setup and the port skew limit allow,
 because their budgets count from the mean arrival with a minimum input delay
-of 0 (run 016). ``ring_clk`` has a small tree near the south pins.
+of 0 (run 016). The moved tree is then timed again, and a move that left a
+register more than 80% of the port skew limit before the mean is taken back
+(run 017). ``ring_clk`` has a small tree near the south pins.
 The only crossings are between the ring node and the core, through the
 four-phase handshake and ``rslv_sync``, and the reset echoes between the
 domains. In ``shift`` both clocks are 10.0 ns and ``scan_en`` is 1. The
@@ -767,9 +774,10 @@ Budgets to watch
 * At the top, hold on the port inputs. Their budgets count from the
   registers' mean clock arrival with a minimum input delay of 0. The clock
   stage moves the registers behind them earlier where it can, and about
-  1,700 hold buffers remain on the input ports, 1,100 of them on ``sw_*``
-  behind the gates of ``u_sw_input``, whose enables have no setup slack
-  to give (run 016).
+  1,460 hold buffers remain on them: 868 in the top ports class, most of
+  them on ``sw_*`` behind the gates of ``u_sw_input``, whose enables have
+  no setup slack to give, and 594 on the load-return bus (run 017, ``make
+  cell-growth``), against 1,273 and 792 in release 1.0.
 
 Verification
 ------------
