@@ -45,3 +45,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 013,rslv_bank,release run: make signoff from a clean checkout,0.023,0.000,0.010,0,0,4201.3,28511,commit 8be9b1f
 013,rslv_top,release run: make signoff from a clean checkout,0.026,0.000,0.008,0,0,8108.7,51300,commit 8be9b1f
 015,rslv_top,port-input registers clocked early on the layout of release 1.0 (sign-off slack),0.042,0.000,0.003,0,0,,50880,working tree after 52c15ad
+016,rslv_top,first layout with spare cells and lockup latches (sign-off slack),,,-0.006,0,0,,51981,working tree after f9957c3
+017,rslv_top,first release build (sign-off; equivalence failed),,,-0.000,0,0,,,commit e22f447
+017,rslv_top,ECO constraints read after extraction (sign-off slack; port skew failed),0.025,0.000,0.004,0,0,,,commit f37d6d9
+017,rslv_top,port register moves taken back (sign-off slack),0.027,0.000,0.001,0,0,,,commit d871c98
+017,rslv_bank,release run: make signoff from a clean checkout,0.035,0.000,0.010,0,0,4253.6,28786,commit 4787389
+017,rslv_top,release run: make signoff from a clean checkout,0.027,0.000,0.001,0,0,8236.7,52286,commit 4787389
