@@ -232,7 +232,8 @@ Field        Code  Meaning
 cmd_filter   0     Box, every weight 0.25
 cmd_filter   1     Programmed, weight w[s] from registers 0x010 to 0x013
 cmd_filter   2     Custom quad-footprint filter, weights w[d][b][s]
-cmd_filter   3     Reserved, must not be sent
+cmd_filter   3     Reserved, must not be sent. Resolved as box, and from
+                   release 1.2 it sets bit 2 of ERROR
 cmd_format   0     RGBA8 UNORM
 cmd_format   1     RGBA8 sRGB (R, G and B encoded, A linear)
 cmd_format   2     RGB10A2 UNORM
@@ -243,6 +244,27 @@ cmd_format   3     FP16, the RGBA16F pixel unchanged
 ``cmd_pitch`` are taken as multiples of 128 bytes (256 for FP16), and their
 low 7 bits (8 for FP16) are ignored. The arithmetic of the filters and
 formats is in the specification.
+
+Reserved filter code
+~~~~~~~~~~~~~~~~~~~~
+
+A command with ``cmd_filter`` = 3 is accepted like any other, and its tile is
+resolved exactly as with ``cmd_filter`` = 0. From release 1.2 such a command
+also sets bit 2 of ERROR, so that the driver fault can be seen. In release
+1.1 the bit always reads 0.
+
+The bit is set at the rising edge of ``clk`` at the end of the cycle in which
+the command is accepted (``cmd_valid`` and ``cmd_ready`` both high), so it
+reads 1 from the next cycle on. A command that waits while ``cmd_ready`` is
+low sets nothing until it is accepted, and a core reset that is still in
+progress accepts no command.
+
+The register unit takes the value of a ring read in one cycle of the core
+clock, its serve cycle. A read of ERROR whose serve cycle is the acceptance
+cycle returns bit 2 as it was before the command, 0 if it was clear. A read
+whose serve cycle is later returns 1. A write of 1 to bit 2 clears it at the
+end of its own serve cycle. If a command with the reserved code is accepted
+in that same cycle, the bit stays set, as for bits 0 and 1.
 
 Queueing
 ~~~~~~~~
@@ -376,7 +398,9 @@ Address        Name            Access  Reset     Contents
 0x000          STATUS          RO      0         [0] resolve active, [1] resolve queued,
                                                  [2] weight write waiting
 0x001          ERROR           W1C     0         [0] AXI response other than OKAY,
-                                                 [1] write with the subpass of an accepted resolve
+                                                 [1] write with the subpass of an accepted resolve,
+                                                 [2] resolve command with the reserved filter
+                                                 code (from release 1.2)
 0x002          RESOLVE_COUNT   RO      0         Resolves whose last write response has arrived,
                                                  modulo 2^32
 0x003          WRITE_COUNT     RO      0         Sample writes accepted, modulo 2^32

@@ -17,6 +17,7 @@ package rslv_model_pkg;
   localparam logic [1:0] FILTER_BOX = 2'd0;
   localparam logic [1:0] FILTER_PROGRAMMED = 2'd1;
   localparam logic [1:0] FILTER_CUSTOM = 2'd2;
+  localparam logic [1:0] FILTER_RESERVED = 2'd3;
   localparam logic [1:0] FORMAT_RGBA8 = 2'd0;
   localparam logic [1:0] FORMAT_SRGB8 = 2'd1;
   localparam logic [1:0] FORMAT_RGB10A2 = 2'd2;
@@ -238,7 +239,8 @@ package rslv_model_pkg;
     return add_partials(partials);
   endfunction
 
-  // Pixel b of a quad for any filter.
+  // Pixel b of a quad for any filter. The reserved code resolves as box, and
+  // from release 1.2 it also sets bit 2 of ERROR.
   function automatic logic [63:0] resolved_pixel(input logic [1:0] filter, input logic [1023:0] quad_samples,
                                                  input logic [63:0] programmed_weights,
                                                  input logic [1023:0] custom_weights, input int partition);
