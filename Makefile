@@ -164,7 +164,7 @@ bench-top:
 # decides. A failing check of the project's own that signoff/pending lists
 # under its target's name is counted as an open miss, as sign-off counts its
 # own listed rows.
-CI_CHECKS := bench-bank bench-top place-bank equiv-bank place-top check-floorplan check-withdrawn early-bank early-top xcheck prove-survivors
+CI_CHECKS := bench-bank bench-top bench-top-eco place-bank equiv-bank place-top check-floorplan check-withdrawn early-bank early-top xcheck prove-survivors
 .PHONY: ci test
 ci test:
 	@passed=0; failed=0; missed=""; open=""; \
@@ -183,29 +183,36 @@ ci test:
 # handed off first, since the top reads its routed views and GDS. Its
 # sign-off then runs beside the top's layout, and the top's sign-off after
 # both, because its levels and IR-drop checks read the partition's run.
-# Every level and own check is run, and the summary names each verdict.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv once a run is clean.
+# The release 1.2 change is then made on the routed top of release 1.1 and
+# signed off as rslv_top-eco. Every level and own check is run, and the
+# summary names each verdict. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv once a run is clean.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
-SIGNOFF_OWN := check-floorplan check-withdrawn xcheck sim-lanes2 check-abstract $(OWN_CHECKS)
+SIGNOFF_OWN := check-floorplan check-withdrawn xcheck sim-lanes2 check-abstract $(OWN_CHECKS) $(ECO_OWN_CHECKS)
+SIGNOFF_LEVELS := rslv_bank rslv_top rslv_top_eco
 
 .PHONY: signoff signoff-levels signoff-run-bank signoff-run-top
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.verdict; date +%s > $(SIGNOFF_LOGS)/start
 	$(MAKE) --no-print-directory handoff-bank gds-bank images
 	$(MAKE) --no-print-directory -j 2 signoff-run-bank gds-top
-	$(MAKE) --no-print-directory signoff-run-top
+	$(MAKE) --no-print-directory -j 2 signoff-run-top eco-layout-top
+	$(MAKE) --no-print-directory signoff-run-top-eco
 	@passed=0; failed=0; missed=""; \
 	for check in $(SIGNOFF_OWN); do \
 	  echo "signoff: own check $$check"; \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then passed=$$((passed + 1)); echo "pass" > $(SIGNOFF_LOGS)/$$check.verdict; \
 	  else failed=$$((failed + 1)); missed="$$missed $$check"; echo "fail" > $(SIGNOFF_LOGS)/$$check.verdict; tail -5 $(SIGNOFF_LOGS)/$$check.log; fi; \
 	done; \
-	echo "signoff: rslv_bank: $$(cat $(SIGNOFF_LOGS)/rslv_bank.verdict)"; \
-	echo "signoff: rslv_top: $$(cat $(SIGNOFF_LOGS)/rslv_top.verdict)"; \
+	levels=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: $$level: $$(cat $(SIGNOFF_LOGS)/$$level.verdict)"; \
+	  grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/$$level.verdict || levels=$$((levels + 1)); \
+	done; \
 	echo "signoff: own checks $$passed passed, $$failed failed$${missed:+:$$missed}"; \
 	echo "signoff: $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), $$(( ($$(date +%s) - $$(cat $(SIGNOFF_LOGS)/start)) / 60 )) minutes"; \
-	grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/rslv_bank.verdict && grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/rslv_top.verdict && [ $$failed -eq 0 ]
+	[ $$levels -eq 0 ] && [ $$failed -eq 0 ]
 
 # One level's whole run, whose verdict is kept for the summary whatever it is
 signoff-run-bank: handoff-bank gds-bank

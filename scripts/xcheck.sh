@@ -15,9 +15,9 @@ passed=0
 failed=0
 for level in $levels; do
   log=$out/$level.log
-  rtl=$(scripts/design_files.py designs/$level.json)
+  rtl=$(scripts/design_files.py "${XCHECK_DESIGN:-designs/$level.json}")
   echo "xcheck: simulating ${level}_xcheck"
-  "$simulate" "${level}_xcheck" $rtl $models "tb/xcheck/${level}_xcheck.sv" > "$log" 2>&1
+  "$simulate" "${level}_xcheck" $rtl $models "${XCHECK_BENCH:-tb/xcheck/${level}_xcheck.sv}" > "$log" 2>&1
   status=$?
 
   # outputs judged by the check top
