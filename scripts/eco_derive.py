@@ -7,8 +7,9 @@ Both netlists are simulated together on 64 x 64 random states of the
 registers, black boxes and input ports that they share. The next state of
 every register, every black-box input and every output is compared.
 Registers that only one netlist has are listed. With --allow, it fails when
-a point other than those matched differs. This finds a change; it is no
-proof of equivalence.
+a point other than those matched differs, or when a register of BEFORE is
+missing from AFTER. This finds a change; it is no proof of equivalence,
+and a condition that few random states meet can escape it.
 """
 import fnmatch
 import random
@@ -174,6 +175,9 @@ def main():
         unexpected = [point for point in differ if not any(fnmatch.fnmatchcase(point, pattern) for pattern in allowed)]
         if unexpected:
             print(f"eco_derive: FAIL {len(unexpected)} points differ beyond {' '.join(allowed)}")
+            sys.exit(1)
+        if only_before:
+            print(f"eco_derive: FAIL {len(only_before)} registers of {before_path} are missing")
             sys.exit(1)
         print(f"eco_derive: pass, no point differs beyond {' '.join(allowed)}")
 
