@@ -377,6 +377,23 @@ def draw_top(arguments):
     say(f"wired nets: {classes['bus']} {arguments.bus_name}, {classes['partition_bus']} partition buses, "
         f"{classes['other']} other")
 
+    # Draw the nets of a change on every routing layer, widened, above the rest
+    changed = 0
+    if arguments.changed:
+        with open(arguments.changed) as handle:
+            names = {line.strip() for line in handle if line.strip()}
+        picture.style("changed", "#00b050")
+        for net in read_nets(arguments.def_file, layers=set(arguments.changed_layers)):
+            if plain(net["name"]) not in names:
+                continue
+            changed += 1
+            for layer, _width, x0, y0, x1, y1 in net["segments"]:
+                half = max(widths[layer] / 2, 0.4)
+                picture.box("changed", min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
+        if changed != len(names):
+            raise ReadError(f"{arguments.def_file} wires {changed} of the {len(names)} nets in {arguments.changed}")
+        say(f"drew the {changed} nets of {arguments.changed}")
+
     # Draw the macros, the spare cells and the labels
     for component, name in zip(macros, short_names([c["name"] for c in macros])):
         x0, y0, x1, y1 = instance_box(component, sizes)
@@ -401,6 +418,9 @@ def draw_top(arguments):
              ("partition_bus", "partition buses"),
              ("other", "other nets and clocks"),
              ("supply", f"{arguments.supply_layers[0]} to {arguments.supply_layers[-1]} supply straps")]]
+    if changed:
+        rows.append([("changed", f"{arguments.changed_name} ({changed} nets on "
+                                  f"{arguments.changed_layers[0]} to {arguments.changed_layers[-1]}, widened)")])
     lowest = picture.legend(rows, left, bottom - 2.0 * size, right - left, size)
     area = db.DBox(left - 2, lowest + 0.5 * size, right + 2, top + 2)
     return picture, area
@@ -483,6 +503,9 @@ def main():
     parser.add_argument("--partition", default="rslv_bank", help="master of the partitions at the top")
     parser.add_argument("--bus", nargs="+", default=[], help="ports and instances whose nets form the named bus")
     parser.add_argument("--bus-name", default="bus")
+    parser.add_argument("--changed", help="file of nets that a change routed, drawn above the rest")
+    parser.add_argument("--changed-name", default="changed nets")
+    parser.add_argument("--changed-layers", nargs="+", default=["M2", "M3", "M4", "M5", "M6", "M7"])
     parser.add_argument("--ignore-pins", nargs="*", default=[], help="cell pins that make no net part of a bus")
     parser.add_argument("--through-pins", nargs="*", default=["A", "Y"],
                         help="the pins of the buffers and inverters that a bus is traced through")
