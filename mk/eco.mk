@@ -153,7 +153,18 @@ bench-top-eco: eco-source
 # and its own sign-off run
 ECO_OWN_CHECKS := eco-check-slvt eco-check-spares eco-scan-shift-top eco-scan-crossings eco-flat-timing eco-check-ir-sum \
   eco-xcheck eco-xcheck-netlist
-.PHONY: $(ECO_OWN_CHECKS)
+.PHONY: eco-own-checks $(ECO_OWN_CHECKS)
+
+eco-own-checks:
+	@passed=0; failed=0; missed=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "eco-own-checks: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "eco-own-checks: failed:$$missed"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 eco-check-slvt:
 	scripts/check_slvt.py --level rslv_bank "$(BUILD)/rslv_bank/6_final.v" --level rslv_top "$(ECO_TOP)/6_final.v"
