@@ -182,11 +182,11 @@ eco-scan-crossings:
 	$(call layout_script,$(ECO_TOP),scripts/scan_crossings.tcl,scan_crossings,2,BLOCK=rslv_top START=6_final CORNER=FF)
 
 eco-flat-timing:
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(BUILD)/signoff/rslv_top_eco FLAT_OUT=$(BUILD)/flat_eco
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(BUILD)/signoff/rslv_top_eco FLAT_TOP_NAME=rslv_top-eco FLAT_OUT=$(BUILD)/flat_eco
 
 eco-check-ir-sum:
 	scripts/check_ir_sum.py --partition-report $(BUILD)/signoff/rslv_bank/report.json \
-	  --top-report $(BUILD)/signoff/rslv_top_eco/report.json --top-estimate $(ECO_BASE)/ir.log
+	  --top-report $(BUILD)/signoff/rslv_top_eco/report.json --top-name rslv_top-eco --top-estimate $(ECO_BASE)/ir.log
 
 # The four-state reset check reads ERROR through the ring after each reset,
 # on the patched RTL and on the changed top's routed netlist

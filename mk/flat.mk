@@ -44,6 +44,7 @@ $(FLAT_TARGETS): flat-timing-%:
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(call flat_corner,$*)) \
 	  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF_$(call flat_corner,$*)))
 
+FLAT_TOP_NAME ?= rslv_top
 flat-compare:
 	scripts/flat_compare.py --flat $(foreach run,$(FLAT_RUNS),$(FLAT_OUT)/flat_$(run).tsv) \
-	  --top-report $(FLAT_TOP_REPORT) --bank-report $(FLAT_BANK_REPORT)
+	  --top-report $(FLAT_TOP_REPORT) --bank-report $(FLAT_BANK_REPORT) --top-name $(FLAT_TOP_NAME)

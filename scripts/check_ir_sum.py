@@ -75,6 +75,7 @@ def main():
     parser.add_argument("--partition-report", required=True, help="the partition's sign-off report.json")
     parser.add_argument("--top-report", required=True, help="the top's sign-off report.json")
     parser.add_argument("--top-estimate", required=True, help="the top's own IR estimate log")
+    parser.add_argument("--top-name", default="rslv_top", help="the configuration that the top's report must be of")
     args = parser.parse_args()
     passed = 0
     failed = 0
@@ -91,7 +92,7 @@ def main():
     # Read the top's drop from its sign-off, or else from its own estimate
     print(f"check_ir_sum: reading the top's drop from {args.top_report}")
     try:
-        top = signoff_drops(args.top_report, "rslv_top")
+        top = signoff_drops(args.top_report, args.top_name)
         source = f"sign-off report {args.top_report}"
     except (ReadError, OSError) as error:
         if not isinstance(error, NoResult):

@@ -100,6 +100,7 @@ def main():
     parser.add_argument("--flat", nargs="+", required=True, help="summaries of the flat runs, one for each corner and mode")
     parser.add_argument("--top-report", required=True)
     parser.add_argument("--bank-report", required=True)
+    parser.add_argument("--top-name", default="rslv_top", help="the configuration that the top's report must be of")
     arguments = parser.parse_args()
 
     # Read every input, and stop with all that is missing
@@ -112,10 +113,11 @@ def main():
         except ReadError as error:
             faults.append(str(error))
     reports = {}
-    for level, path in (("rslv_top", arguments.top_report), ("rslv_bank", arguments.bank_report)):
+    for level, name, path in (("rslv_top", arguments.top_name, arguments.top_report),
+                              ("rslv_bank", "rslv_bank", arguments.bank_report)):
         print(f"flat_compare: reading {path}")
         try:
-            reports[level] = (path, read_signoff(path, level))
+            reports[level] = (path, read_signoff(path, name))
         except ReadError as error:
             faults.append(str(error))
     if faults:
