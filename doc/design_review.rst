@@ -7,14 +7,19 @@ second review of the reset and ring plan followed, a third of the top's
 outline at 52%, its bus plan and its power grid (rows C1 to C7), and a
 fourth of the spare cells and the lockup latches against the area and
 utilization budgets (rows D1 to D9). The third and fourth were each made by
-a reviewer who got only the requirements and the changed specification. Every
+a reviewer who got only the requirements and the changed specification. A
+fifth review took the plan of the release 1.2 change in metal alone (rows
+E1 to E9): the gate-level change, the spares that it takes and the budgets
+of its paths, given with the requirements and the specification before the
+change's script was written. Every
 fix below is part of the specification. The status gives the result of the covering test or run on
 the design as committed, or "not run". Figures resting on the macros'
 typical-only views are marked as estimates.
 
 The statuses below are from the testbenches and flow runs of run 008 (RTL
 frozen at commit 2220504), from the layouts of runs 011 and 012, from the
-release 1.1 run (run 017), and from the ordering models and the runs named.
+release 1.1 run (run 017), from the release 1.2 runs (runs 018 and 019),
+and from the ordering models and the runs named.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +265,57 @@ release 1.1 run (run 017), and from the ordering models and the runs named.
      - The specification states the spares as the one exception, placed so that a change after tape-out can be made in metal alone, and every cell table counts them apart.
      - specification, section Spare cells
      - stated in the specification
+   * - E1
+     - The plan had no testbench change, and no bench run sent ``cmd_filter`` = 3, so the new bit was never set in any run and a mutant that never set it would pass.
+     - major
+     - The patch adds the bench runs ``+test=reserved_filter`` and ``+test=reserved_reset``: the box result of filter-3 tiles, the set at acceptance, write-1-to-clear, a set and a clear in one cycle (a sweep with ``ring_clk`` locked to ``clk``), each reset in mid-traffic, a filter-3 command in the first cycle after each reset, and bits 0 and 1 unchanged.
+     - top bench on the patched RTL, and on the release 1.1 RTL, run 018
+     - pass on the patched RTL (12 of 12 runs), and both new runs fail on the release 1.1 RTL, run 018
+   * - E2
+     - The plan gave no sign-off configuration of its own, and the frozen kinds ``netlist`` and ``logic`` must fail for a change that rewires spares and moves a register to a spare flop.
+     - major
+     - ``signoff/rslv_top_eco.toml`` keeps ports, clock tree, base layers, pins, pin order and outline from the release 1.1 DEF, with V7 to M9, and leaves netlist and logic out with its reason. Its goals bound the cells added, removed, moved and resized to 0 and the nets routed again to those whose pins change.
+     - sign-off checks frozen and goals of ``rslv_top-eco``
+     - pass, run 018
+   * - E3
+     - The reference netlist has the new register ``u_registers.error[2]``, and the layout has it as the spare flop under the spare's name. The equivalence check fails on an unpaired register.
+     - major
+     - The change is compared with the resynthesized patched RTL as soon as it is wired (``scripts/eco_derive.py``, with the spare flop named as the register), and the sign-off's equivalence and RTL checks pair the renamed register on their own.
+     - the stage's random compare, and sign-off equiv and rtl
+     - pass: no point differs but the scan outputs, and equiv and rtl pass, run 018
+   * - E4
+     - The plan did not fix which copy of the core reset it taps. The register's own output is 168 um from the new flop, and the budget matched neither that nor the nearest copy.
+     - minor
+     - The script takes the copy of ``!core_running`` whose driver is nearest the gate, found by its function.
+     - the stage's log of taps, and the new paths' timing
+     - pass: the nearest copy is taken, and the flop's hold is met with margin, run 018
+   * - E5
+     - The two long wires run about 189 um and cross ``u_bank2``, where only M6 and M7 are open. A detour through the central channel would break the slew limit.
+     - minor
+     - The router puts them on M6 and M7 over the partition. The slew and load check of the stage and the sign-off's electrical check cover them.
+     - ``make eco-report-top`` (slew report), sign-off electrical
+     - pass: no slew or load violation, run 018
+   * - E6
+     - The plan put the setup slack of ``ring_read_data[2]`` after the change at +85 ps, and the estimate is +65 ps.
+     - minor
+     - Corrected. The path meets timing with margin.
+     - ``make eco-report-top``
+     - pass: +57.6 ps at SS in the flow's timing, run 018
+   * - E7
+     - Figures of the plan were wrong: the hold of the accept net at FF, the count of cells (16, not 18) and of new nets.
+     - minor
+     - The run record gives the counts and slacks as built.
+     - run record of the change
+     - corrected, run 018
+   * - E8
+     - The spares and their tie nets are marked do-not-touch, and disconnecting them stops the database.
+     - minor
+     - The script clears the mark on each spare and tie net that it changes and sets it again after wiring.
+     - the stage itself
+     - pass, run 018
+   * - E9
+     - The documents still listed ERROR bits 0 and 1 only and code 3 as "must not be sent", and did not say that the new register is outside the scan chains.
+     - minor
+     - The interface notes give bit 2 and its cycle, and the specification and integration notes state the register outside the chains with the spares used.
+     - Interface of the resolve unit, section Reserved filter code; specification and integration notes, section Release 1.2 change
+     - fixed in the documents

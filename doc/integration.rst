@@ -249,12 +249,34 @@ under Supply include. The spare flops are sinks of the clock tree: at the
 top a trial with them off the tree built 163 fewer clock buffers (run 017). Keep their names when you flatten the block, so that a
 later change can find them.
 
+Release 1.2
+-----------
+
+Release 1.2 is a change of the top in metal alone on the release 1.1
+layout: a resolve command with the reserved filter code sets bit 2 of ERROR
+(Interface of the resolve unit, section Reserved filter code). You keep the
+base layers of release 1.1. The cells, the fill, the clock tree, the ports,
+the pins, the outline, M1 and the supply grid from V7 to M9 are unchanged,
+as the sign-off's frozen check of ``rslv_top-eco`` proves against the
+release 1.1 DEF. Only the wiring of 46 nets on V1 to V6 and M2 to M7
+changes, and with it the masks of those layers. The partition is the one of
+release 1.1.
+
+The new bit lives in a spare flop (``spare_37_dffhqnx1_0``) that is not a
+scan flop and is on no scan chain, so your scan patterns do not test it or
+the 15 spare gates in front of it. The chains themselves are unchanged. The
+change uses 21 spare cells in ten groups: 16 for the bit and 5 spare
+buffers that add hold margin on five load-return inputs (specification,
+section Release 1.2 change). 439 spares remain.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from a clean checkout, into
-``build/handoff/rslv_top/`` and ``build/handoff/rslv_bank/``. Each folder
-holds a ``SHA256SUMS`` file. None of the views are committed.
+``build/handoff/rslv_bank/``, ``build/handoff/rslv_top/`` for the top of
+release 1.1 and ``build/handoff/rslv_top-1.2/`` for the top of release 1.2,
+with the same file names. The partition's views serve both releases. Each
+folder holds a ``SHA256SUMS`` file. None of the views are committed.
 
 ======================================  ==============================================================
 File                                    Contents

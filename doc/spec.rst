@@ -124,7 +124,8 @@ Partition          ``rslv_bank``, hardened, with four ``fakeram_256x64``,
                    more throughput than two and are not allowed.
 Clocks             ``clk`` 1.067 GHz (0.937 ns), ``ring_clk`` 125 MHz (8.0 ns)
 Modes              ``func``, and ``shift`` with both clocks at 10.0 ns
-Sign-off           ``signoff/rslv_bank.toml`` and ``signoff/rslv_top.toml``
+Sign-off           ``signoff/rslv_bank.toml`` and ``signoff/rslv_top.toml``, and
+                   ``signoff/rslv_top_eco.toml`` for the release 1.2 top
 =================  ==========================================================
 
 The top instantiates the partition without parameter overrides.
@@ -778,6 +779,77 @@ Budgets to watch
   them on ``sw_*`` behind the gates of ``u_sw_input``, whose enables have
   no setup slack to give, and 594 on the load-return bus (run 017, ``make
   cell-growth``), against 1,273 and 792 in release 1.0.
+
+Release 1.2 change
+------------------
+
+Release 1.2 changes one function of the top in metal alone, on the spare
+cells of release 1.1: a resolve command with the reserved filter code
+(``cmd_filter`` = 3) is still resolved as a box tile, and it now sets bit 2
+of ERROR (Interface of the resolve unit, section Reserved filter code). The
+partition, the base layers of the top and every cell in them are those of
+release 1.1. ``rtl/`` and ``tb/`` stay at release 1.1, so that make still
+rebuilds and signs off the release 1.1 databases. The RTL and bench change
+is the patch ``eco/release12.patch``, which make applies to a copy in the
+build folder, and ``designs/rslv_top_eco.json`` describes that copy.
+
+The gate-level change comes from the resynthesis of the patched RTL, which
+differs from the release 1.1 synthesis in one new register
+(``u_registers.error[2]``) and in the next state of ``ring_read_data[2]``
+alone (``make eco-derive``). In the RTL the bit's next state is::
+
+    error[2] <= !reset & (reserved_filter | (error[2] & !clear))
+    reserved_filter = cmd_valid & cmd_ready & cmd_filter == 3
+    clear = state == SERVE & copy_write & copy_address == 1 & copy_data[2]
+
+and the read adds ``state == SERVE & !copy_write & copy_address == 1 &
+error[2]`` to the old next state of ``ring_read_data[2]``, which is 0 in
+that case. The change taps existing nets that carry the command's
+acceptance, the filter code after its input buffers, the register unit's
+decodes and the core reset. ``flow/rslv_top/eco_reserved_filter.tcl`` finds
+each of them by its function over named registers and ports
+(``eco/reserved_filter.anchors``), never by a net name, and takes for each
+gate the nearest free spare of its kind.
+
+=============  ===========  ============================================  ==========
+Gate           Spare        Function                                      Group
+=============  ===========  ============================================  ==========
+filter_nand    NAND2x1      ``!(cmd_filter[1] & cmd_filter[0])``          33
+filter_inv     INVx2        the filter code is 3                          33
+accept_nand    NAND2x1      ``!(accepted & code 3)``                      37
+clear_nand     NAND2x1      ``!(SERVE & copy_write & address 1)``         37
+error_inv      INVx2        ``error[2]``                                  37
+hold_oai       OAI22x1      ``!(error[2] & !clear)``                      37
+next_oai       OAI22x1      next state of ``error[2]``                    36
+error_flop     DFFHQNx1     ``error[2]``, held inverted                   37
+read_nand      NAND2x1      ``!(SERVE & address 1)``                      35
+read_inv       INVx2        ``SERVE & address 1``                         37
+read_nor       NOR2x1       ``!copy_write & error[2]``                    37
+read_out       NAND2x1      ``!`` of the read term                        35
+read_buffer    BUFx4        drives the read term south                    35
+data_buffer    BUFx4        drives ``!copy_data[2]`` north                10
+old_inv        INVx2        old next state of ``ring_read_data[2]``,       10
+                            inverted
+read_or        NAND2x1      new next state of ``ring_read_data[2]``       10
+=============  ===========  ============================================  ==========
+
+The spare flop holds the bit. It is not a scan flop and stays outside the
+scan chains, like the other spare flops, so scan does not test it or the
+gates in front of it. The testbench, the four-state check and the
+equivalence checks cover them. While the core reset is asserted its next
+state is 0, so it is known after the first clock of a reset.
+
+The new wires moved the register that the port budgets count from by about
+2 ps at FF, and the five load-return inputs that release 1.1 had signed off
+within 3 ps of their hold limit (+1.0 to +3.0 ps, run 017) then failed by
+up to 0.8 ps. Each of them now passes through a spare ``BUFx4`` ahead of
+its first-stage register (groups 17, 19, 20, 44 and 21), and their hold
+at FF is +14.0 to +59.6 ps (run 018).
+
+Only the nets whose pins change are routed again, 46 in all. The others
+are held as they are while the changed nets are routed, and their routes
+are spliced into the release 1.1 wiring. The change uses 21 of the top's
+460 spare cells in ten groups and leaves 439.
 
 Verification
 ------------
