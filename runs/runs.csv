@@ -51,3 +51,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 017,rslv_top,port register moves taken back (sign-off slack),0.027,0.000,0.001,0,0,,,commit d871c98
 017,rslv_bank,release run: make signoff from a clean checkout,0.035,0.000,0.010,0,0,4253.6,28786,commit 4787389
 017,rslv_top,release run: make signoff from a clean checkout,0.027,0.000,0.001,0,0,8236.7,52286,commit 4787389
+018,rslv_top-eco,first sign-off of the change (hold on lr_in_data),,,-0.001,0,,8236.7,52286,working tree before b092175
+018,rslv_top-eco,sign-off with spare buffers on five load-return inputs,0.025,0.000,0.002,0,0,8236.7,52286,working tree before d174eb6
+019,rslv_bank,release run: make signoff from a clean checkout,0.035,0.000,0.010,0,0,4253.6,28786,commit d174eb6
+019,rslv_top,release run: make signoff from a clean checkout,0.027,0.000,0.001,0,0,8236.7,52286,commit d174eb6
+019,rslv_top-eco,release run: the release 1.2 change on the release 1.1 top,0.025,0.000,0.002,0,0,8236.7,52286,commit d174eb6
