@@ -256,11 +256,11 @@ Release 1.2 is a change of the top in metal alone on the release 1.1
 layout: a resolve command with the reserved filter code sets bit 2 of ERROR
 (Interface of the resolve unit, section Reserved filter code). You keep the
 base layers of release 1.1. The cells, the fill, the clock tree, the ports,
-the pins, the outline, M1 and the supply grid from V7 to M9 are unchanged,
-as the sign-off's frozen check of ``rslv_top-eco`` proves against the
-release 1.1 DEF. Only the wiring of 46 nets on V1 to V6 and M2 to M7
-changes, and with it the masks of those layers. The partition is the one of
-release 1.1.
+the pins, the outline and the supply grid from V7 to M9 are unchanged, as
+the sign-off's frozen check of ``rslv_top-eco`` proves against the release
+1.1 DEF. Only the wiring of 46 nets on V1 to V6 and M2 to M7 changes, and
+with it the masks of those layers. The routes of the changed nets hold no
+M1 wire. The partition is the one of release 1.1.
 
 The new bit lives in a spare flop (``spare_37_dffhqnx1_0``) that is not a
 scan flop and is on no scan chain, so your scan patterns do not test it or
