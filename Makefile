@@ -164,7 +164,7 @@ bench-top:
 # decides. A failing check of the project's own that signoff/pending lists
 # under its target's name is counted as an open miss, as sign-off counts its
 # own listed rows.
-CI_CHECKS := bench-bank bench-top bench-top-eco place-bank equiv-bank place-top check-floorplan check-withdrawn early-bank early-top xcheck prove-survivors
+CI_CHECKS := bench-bank bench-top place-bank equiv-bank place-top check-floorplan check-withdrawn early-bank early-top xcheck prove-survivors
 .PHONY: ci test
 ci test:
 	@passed=0; failed=0; missed=""; open=""; \
@@ -183,22 +183,19 @@ ci test:
 # handed off first, since the top reads its routed views and GDS. Its
 # sign-off then runs beside the top's layout, and the top's sign-off after
 # both, because its levels and IR-drop checks read the partition's run.
-# The release 1.2 change is then made on the routed top of release 1.1 and
-# signed off as rslv_top-eco. Every level and own check is run, and the
-# summary names each verdict. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv once a run is clean.
+# Every level and own check is run, and the summary names each verdict.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv once a run is clean.
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
-SIGNOFF_OWN := check-floorplan check-withdrawn xcheck sim-lanes2 check-abstract $(OWN_CHECKS) $(ECO_OWN_CHECKS)
-SIGNOFF_LEVELS := rslv_bank rslv_top rslv_top_eco
+SIGNOFF_OWN := check-floorplan check-withdrawn xcheck sim-lanes2 check-abstract $(OWN_CHECKS)
+SIGNOFF_LEVELS := rslv_bank rslv_top
 
 .PHONY: signoff signoff-levels signoff-run-bank signoff-run-top
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.verdict; date +%s > $(SIGNOFF_LOGS)/start
 	$(MAKE) --no-print-directory handoff-bank gds-bank images
 	$(MAKE) --no-print-directory -j 2 signoff-run-bank gds-top
-	$(MAKE) --no-print-directory -j 2 signoff-run-top eco-layout-top
-	$(MAKE) --no-print-directory signoff-run-top-eco
+	$(MAKE) --no-print-directory signoff-run-top
 	@passed=0; failed=0; missed=""; \
 	for check in $(SIGNOFF_OWN); do \
 	  echo "signoff: own check $$check"; \

@@ -47,7 +47,8 @@
     "inc": [],
     "data": [],
     "seconds": 30,
-    "plusargs": ["+test=workload", "+test=hazard", "+test=formats", "+test=fp16", "+test=custom", "+test=reset_core", "+test=reset_ring", "+test=ring", "+test=load_return", "+test=power_on"]
+    "plusargs": ["+test=workload", "+test=hazard", "+test=formats", "+test=fp16", "+test=custom", "+test=reset_core", "+test=reset_ring", "+test=ring", "+test=load_return", "+test=power_on",
+                 "+test=reserved_filter", "+test=reserved_reset"]
   },
   "spec": "doc/spec.rst",
   "model": "model/rslv_model_pkg.sv",

@@ -16,6 +16,7 @@ module rslv_command (
   input  logic [15:0] cmd_pitch,
   output logic        cmd_ready_reg,
   output logic        cmd_accept,
+  output logic        reserved_filter,
 
   // scoreboard state
   input  logic        active,
@@ -81,6 +82,7 @@ module rslv_command (
   logic [1:0] pop_pointer [4];
 
   assign cmd_accept = cmd_valid && cmd_ready;
+  assign reserved_filter = cmd_accept && cmd_filter == rslv_pkg::FILTER_RESERVED;
 
   assign incoming.subpass = cmd_subpass;
   assign incoming.filter = cmd_filter;

@@ -23,6 +23,7 @@ package rslv_pkg;
   localparam logic [1:0] FILTER_BOX = 2'd0;
   localparam logic [1:0] FILTER_PROGRAMMED = 2'd1;
   localparam logic [1:0] FILTER_CUSTOM = 2'd2;
+  localparam logic [1:0] FILTER_RESERVED = 2'd3;
 
   // output formats
   localparam logic [1:0] FORMAT_RGBA8 = 2'd0;

@@ -34,6 +34,7 @@ module rslv_registers (
   // events
   input  logic         response_error,
   input  logic         late_write,
+  input  logic         reserved_filter,
   input  logic         write_accepted,
   input  logic         tile_done
 );
@@ -64,7 +65,7 @@ module rslv_registers (
   logic         weight_address;
   logic         programmed_address;
   logic         weight_write;
-  logic [1:0]   error;
+  logic [2:0]   error;
   logic [31:0]  resolve_count;
   logic [31:0]  write_count;
   logic [11:0]  debug_select;
@@ -169,7 +170,7 @@ module rslv_registers (
   always_comb begin
     case (copy_address)
       ADDRESS_STATUS: read_value = {29'd0, weight_pending, queued, active};
-      ADDRESS_ERROR: read_value = {30'd0, error};
+      ADDRESS_ERROR: read_value = {29'd0, error};
       ADDRESS_RESOLVE_COUNT: read_value = resolve_count;
       ADDRESS_WRITE_COUNT: read_value = write_count;
       ADDRESS_DEBUG_SELECT: read_value = {20'd0, debug_select};
@@ -209,7 +210,7 @@ module rslv_registers (
     if (reset) begin
       error <= '0;
     end else begin
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < 3; i++) begin
         if (state == SERVE && copy_write && copy_address == ADDRESS_ERROR && copy_data[i]) begin
           error[i] <= 1'b0;
         end
@@ -219,6 +220,9 @@ module rslv_registers (
       end
       if (late_write) begin
         error[1] <= 1'b1;
+      end
+      if (reserved_filter) begin
+        error[2] <= 1'b1;
       end
     end
   end

@@ -76,6 +76,7 @@ module rslv_top (
 
   // command and scoreboard
   logic         cmd_accept;
+  logic         reserved_filter;
   logic         sb_active;
   logic [1:0]   sb_epoch;
   logic [8:0]   sb_boundary;
@@ -226,6 +227,7 @@ module rslv_top (
     .cmd_pitch            (cmd_pitch),
     .cmd_ready_reg        (cmd_ready_reg),
     .cmd_accept           (cmd_accept),
+    .reserved_filter      (reserved_filter),
     .active               (sb_active),
     .active_epoch         (sb_epoch),
     .queued               (sb_queued),
@@ -560,6 +562,7 @@ module rslv_top (
     .dbg_rsp_data     (dbg_rsp_data),
     .response_error   (response_error),
     .late_write       (late_write),
+    .reserved_filter  (reserved_filter),
     .write_accepted   (write_accepted),
     .tile_done        (tile_done)
   );

@@ -6,8 +6,11 @@ module rslv_top_tb;
 
   import rslv_model_pkg::*;
 
-  localparam int MAX_RESOLVES = 32;
+  localparam int MAX_RESOLVES = 64;
   localparam int LR_HISTORY = 4096;
+  localparam int TILE_BEATS = 512;
+
+  // filter code 3, resolved as the box filter
 
   // ring header fields
   localparam int HEADER_FULL = 31;
@@ -28,6 +31,11 @@ module rslv_top_tb;
   localparam logic [15:0] REG_DEBUG_DATA_HI = 16'h006;
   localparam logic [15:0] REG_WEIGHT_P = 16'h010;
   localparam logic [15:0] REG_WEIGHT_C = 16'h040;
+
+  // ERROR bits
+  localparam logic [31:0] ERROR_AXI_RESPONSE = 32'h1;
+  localparam logic [31:0] ERROR_LATE_SUBPASS = 32'h2;
+  localparam logic [31:0] ERROR_RESERVED_FILTER = 32'h4;
 
   // clocks and resets
   logic         clk = 1'b0;
@@ -122,13 +130,22 @@ module rslv_top_tb;
     clk = 1'b0;
   end
 
-  // A stopped ring clock finishes its high phase and stays low.
+  // A stopped ring clock finishes its high phase and stays low. A locked ring clock
+  // toggles every ring_lock_half clk cycles, three eighths into the clk period, which keeps
+  // its edges clear of both clk edges and of the drive point. A ring access then reaches
+  // the core in the same clk cycle every time.
   bit ring_clock_stopped = 0;
+  int ring_lock_half = 0;
 
   initial begin
     #(ring_phase_ns);
     forever begin
-      #(ring_period_ns / 2.0);
+      if (ring_lock_half > 0) begin
+        repeat (ring_lock_half) @(posedge clk);
+        #(clk_period_ns * 0.375);
+      end else begin
+        #(ring_period_ns / 2.0);
+      end
       if (!ring_clock_stopped || ring_clk) begin
         ring_clk = ~ring_clk;
       end
@@ -178,6 +195,8 @@ module rslv_top_tb;
 
   logic [255:0] tile_memory [TILE_PIXELS];
   logic [63:0]  expected_pixels [MAX_RESOLVES][TILE_PIXELS];
+  logic [127:0] tile_beats [MAX_RESOLVES][TILE_BEATS];
+  logic [15:0]  tile_strobes [MAX_RESOLVES][TILE_BEATS];
   logic [63:0]  programmed_weights = '0;
   logic [1023:0] custom_weights = '0;
 
@@ -452,7 +471,7 @@ module rslv_top_tb;
       resolves[resolve_total].responses = 0;
       resolves[resolve_total].abandoned = 0;
       resolves[resolve_total].finished = 0;
-      resolve_tile(resolve_total, command_queue[0].filter);
+      resolve_tile(resolve_total, (command_queue[0].filter == FILTER_RESERVED) ? FILTER_BOX : command_queue[0].filter);
       for (int k = 0; k < resolves[resolve_total].bursts; k++) begin
         burst_resolve.push_back(resolve_total);
         burst_number.push_back(k);
@@ -582,6 +601,8 @@ module rslv_top_tb;
           report_beat_mismatch(n, k, expected_data, expected_strobe);
         end
       end
+      tile_beats[n][BURST_BEATS * k + w_beat] = m_axi_wdata;
+      tile_strobes[n][BURST_BEATS * k + w_beat] = m_axi_wstrb;
       if (resolves[n].first_w_cycle < 0) begin
         resolves[n].first_w_cycle = cycle;
         if (resolves_started < n + 1) begin
@@ -2304,6 +2325,403 @@ module rslv_top_tb;
     print_lr_figure();
   endtask
 
+  // Reserved filter code
+
+  // Compare the write data of a reserved-filter tile with a box tile of the same memory.
+  task automatic compare_tiles(input int reserved, input int box);
+    int beats;
+
+    if (!resolves[reserved].finished || !resolves[box].finished || resolves[reserved].abandoned
+        || resolves[box].abandoned) begin
+      fail($sformatf("resolves %0d and %0d are not both complete", reserved, box));
+    end
+    if (resolves[reserved].command.format != resolves[box].command.format
+        || resolves[reserved].command.width != resolves[box].command.width
+        || resolves[reserved].bursts != resolves[box].bursts) begin
+      fail($sformatf("resolves %0d and %0d differ in format or size", reserved, box));
+    end
+    beats = resolves[box].bursts * BURST_BEATS;
+    for (int i = 0; i < beats; i++) begin
+      if (tile_strobes[reserved][i] !== tile_strobes[box][i]
+          || !masked_equal(tile_beats[box][i], tile_beats[reserved][i], tile_strobes[box][i])) begin
+        fail($sformatf("beat %0d of reserved-filter resolve %0d is %h strobe %h, box resolve %0d %h strobe %h", i,
+                       reserved, tile_beats[reserved][i], tile_strobes[reserved][i], box, tile_beats[box][i],
+                       tile_strobes[box][i]));
+      end
+    end
+    note($sformatf("reserved-filter resolve %0d equals box resolve %0d in all %0d beats", reserved, box, beats));
+  endtask
+
+  // Poll STATUS until no resolve is active or queued.
+  task automatic wait_status_idle();
+    logic [31:0] data;
+
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ring_read(REG_STATUS, data);
+      if (data === 32'h0) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS still reads %h", data));
+  endtask
+
+  task automatic test_reserved_filter();
+    int box_tile;
+    int reserved_tile;
+    int index;
+    int first;
+    int second;
+
+    // Lock the ring clock to eight clk cycles for the serve-cycle sweep.
+    ring_lock_half = 4;
+    ring_period_ns = 8.0 * clk_period_ns;
+    power_up(20);
+    fill_tile(2'd0, 10);
+    note("programming the per-sample weights");
+    program_weights_random();
+    ring_expect(REG_ERROR, 32'h0, "no error after power-on");
+
+    // box, then reserved, on one memory
+    note("box and reserved-filter FP16 tiles of one tile memory");
+    issue(FILTER_BOX, FORMAT_FP16, 2'd0, 32, 32, 40'h08_0000_0000, 16'd8192, box_tile);
+    wait_resolve(box_tile, 3000);
+    ring_expect(REG_ERROR, 32'h0, "box tile");
+    issue(FILTER_RESERVED, FORMAT_FP16, 2'd0, 32, 32, 40'h08_0001_0000, 16'd8192, reserved_tile);
+    wait_resolve(reserved_tile, 3000);
+    compare_tiles(reserved_tile, box_tile);
+    ring_expect(REG_ERROR, ERROR_RESERVED_FILTER, "reserved-filter tile");
+
+    // write-1-to-clear of bit 2
+    note("write-1-to-clear of the reserved-filter bit");
+    ring_write(REG_ERROR, ERROR_AXI_RESPONSE | ERROR_LATE_SUBPASS);
+    ring_expect(REG_ERROR, ERROR_RESERVED_FILTER, "after writing 1 to bits 0 and 1");
+    ring_write(REG_ERROR, 32'hFFFF_FFF8);
+    ring_expect(REG_ERROR, ERROR_RESERVED_FILTER, "after writing 1 to the unused bits");
+    ring_write(REG_ERROR, 32'h0);
+    ring_expect(REG_ERROR, ERROR_RESERVED_FILTER, "after writing 0");
+    ring_write(REG_ERROR, ERROR_RESERVED_FILTER);
+    ring_expect(REG_ERROR, 32'h0, "after clearing bit 2");
+    ring_write(REG_ERROR, ERROR_RESERVED_FILTER);
+    ring_expect(REG_ERROR, 32'h0, "after clearing bit 2 again");
+
+    // The bit is set when the command is accepted into the queue, not when it starts.
+    note("reserved-filter tile queued behind a programmed tile");
+    wait_status_idle();
+    issue(FILTER_PROGRAMMED, FORMAT_RGB10A2, 2'd0, 32, 32, 40'h08_0004_0000, 16'd4096, index);
+    issue(FILTER_RESERVED, FORMAT_RGB10A2, 2'd0, 32, 32, 40'h08_0005_0000, 16'd4096, reserved_tile);
+    wait_commands();
+    ring_expect(REG_ERROR, ERROR_RESERVED_FILTER, "reserved-filter command queued");
+    ring_expect(REG_STATUS, 32'h3, "programmed tile active and reserved-filter tile queued");
+    wait_resolve(reserved_tile, 5000);
+    issue(FILTER_BOX, FORMAT_RGB10A2, 2'd0, 32, 32, 40'h08_0006_0000, 16'd4096, box_tile);
+    wait_resolve(box_tile, 3000);
+    compare_tiles(reserved_tile, box_tile);
+    ring_write(REG_ERROR, ERROR_RESERVED_FILTER);
+    ring_expect(REG_ERROR, 32'h0, "after clearing bit 2");
+
+    // A command held at the port sets nothing until it is accepted.
+    note("reserved-filter command held behind a box and a custom tile");
+    wait_status_idle();
+    issue(FILTER_BOX, FORMAT_RGBA8, 2'd0, 32, 32, 40'h08_0007_0000, 16'd4096, first);
+    issue(FILTER_CUSTOM, FORMAT_RGBA8, 2'd0, 32, 32, 40'h08_0008_0000, 16'd4096, second);
+    issue(FILTER_RESERVED, FORMAT_RGBA8, 2'd0, 32, 32, 40'h08_0009_0000, 16'd4096, reserved_tile);
+    while (resolve_total <= second) begin
+      @(posedge clk);
+    end
+    ring_expect(REG_ERROR, 32'h0, "reserved-filter command held at the port");
+    if (resolve_total > reserved_tile) begin
+      fail("the held command was accepted before ERROR was read");
+    end
+    wait_resolve(reserved_tile, 5000);
+    ring_expect(REG_ERROR, ERROR_RESERVED_FILTER, "held reserved-filter command accepted");
+    issue(FILTER_BOX, FORMAT_RGBA8, 2'd0, 32, 32, 40'h08_000A_0000, 16'd4096, box_tile);
+    wait_resolve(box_tile, 3000);
+    compare_tiles(reserved_tile, box_tile);
+
+    // reserved active with box queued, partial sRGB with ignored low bits set
+    note("reserved-filter and box sRGB partial tiles back to back");
+    issue(FILTER_RESERVED, FORMAT_SRGB8, 2'd0, 17, 9, 40'h08_000B_00B5, 16'(128 * 37 + 17), reserved_tile);
+    issue(FILTER_BOX, FORMAT_SRGB8, 2'd0, 17, 9, 40'h08_000C_0000, 16'(128 * 37), box_tile);
+    wait_resolve(box_tile, 5000);
+    compare_tiles(reserved_tile, box_tile);
+    ring_write(REG_ERROR, ERROR_RESERVED_FILTER);
+    ring_expect(REG_ERROR, 32'h0, "after clearing bit 2");
+
+    // bits 0 and 1 from box tiles alone
+    note("AXI error and late subpass write with box tiles only");
+    slverr_burst = b_count + 3;
+    issue(FILTER_BOX, FORMAT_RGBA8, 2'd1, 32, 32, 40'h08_000D_0000, 16'd4096, first);
+    issue(FILTER_BOX, FORMAT_SRGB8, 2'd2, 32, 32, 40'h08_000E_0000, 16'd4096, second);
+    wait_commands();
+    write_pixel(10'd9, 4'hF, 2'd1, random_samples(3));
+    wait_writes();
+    wait_resolve(second, 5000);
+    if (slverr_sent != 1) begin
+      fail("no error response was sent");
+    end
+    slverr_burst = -1;
+    ring_expect(REG_ERROR, ERROR_AXI_RESPONSE | ERROR_LATE_SUBPASS, "AXI error and late subpass write");
+
+    // each bit cleared alone with all three set
+    note("reserved filter with both other error bits set");
+    issue(FILTER_RESERVED, FORMAT_RGBA8, 2'd0, 32, 4, 40'h08_000F_0000, 16'd4096, index);
+    wait_resolve(index, 3000);
+    ring_expect(REG_ERROR, 32'h7, "all three error bits");
+    ring_write(REG_ERROR, ERROR_RESERVED_FILTER);
+    ring_expect(REG_ERROR, 32'h3, "after clearing bit 2 alone");
+    issue(FILTER_RESERVED, FORMAT_RGBA8, 2'd0, 32, 4, 40'h08_0010_0000, 16'd4096, index);
+    wait_resolve(index, 3000);
+    ring_expect(REG_ERROR, 32'h7, "bit 2 set again");
+    ring_write(REG_ERROR, ERROR_AXI_RESPONSE);
+    ring_expect(REG_ERROR, 32'h6, "after clearing bit 0");
+    ring_write(REG_ERROR, ERROR_LATE_SUBPASS);
+    ring_expect(REG_ERROR, ERROR_RESERVED_FILTER, "after clearing bit 1");
+    ring_write(REG_ERROR, 32'h7);
+    ring_expect(REG_ERROR, 32'h0, "after clearing all bits");
+
+    set_clear_sweep();
+  endtask
+
+  // Trial from a clear bit 2: a reserved-filter command accepted offset cycles after a ring
+  // edge, and a read or a clear of ERROR in the slot that starts at the next ring edge. The
+  // result is bit 2 as the read returned it, or as it reads after the clear.
+  task automatic error_trial(input bit write, input int offset, output bit seen);
+    longint start;
+    int index;
+    int accepted;
+    bit answered;
+    logic [1:0] status;
+    logic [31:0] data;
+    logic [31:0] after;
+    string what;
+
+    // start from an idle unit and a clear bit
+    wait_status_idle();
+    ring_write(REG_ERROR, ERROR_RESERVED_FILTER);
+    ring_read(REG_ERROR, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("ERROR reads %h before the trial", data));
+    end
+
+    // command and access against one ring edge
+    @(posedge ring_clk);
+    start = cycle;
+    fork
+      begin
+        ring_access(write, REG_ERROR, write ? ERROR_RESERVED_FILTER : 32'h0, 400, answered, status, data);
+        if (!answered || status != STATUS_OK) begin
+          fail($sformatf("timed access of ERROR answered %0d, status %0d", answered, status));
+        end
+      end
+      begin
+        while (cycle < start + longint'(offset) - 2) begin
+          @(negedge clk);
+        end
+        issue(FILTER_RESERVED, FORMAT_RGBA8, 2'd0, 32, 1, 40'h09_0000_0000 + 40'(resolves_issued) * 40'h1000,
+              16'd4096, index);
+        wait_commands();
+      end
+    join
+    accepted = int'(resolves[index].accept_cycle - start);
+    if (accepted != offset) begin
+      fail($sformatf("command accepted %0d cycles after the ring edge, intended %0d", accepted, offset));
+    end
+
+    // read back after a clear, and after a read that missed the set
+    ring_read(REG_ERROR, after);
+    if (write) begin
+      data = after;
+    end else if (after !== ERROR_RESERVED_FILTER) begin
+      fail($sformatf("ERROR reads %h after the trial read, expected %h", after, ERROR_RESERVED_FILTER));
+    end
+    if (data !== 32'h0 && data !== ERROR_RESERVED_FILTER) begin
+      fail($sformatf("ERROR reads %h in the trial", data));
+    end
+    seen = data[2];
+    if (write) begin
+      what = "clear";
+    end else begin
+      what = "read";
+    end
+    note($sformatf("%s of ERROR after a ring edge, command at +%0d: bit 2 %0d", what, offset, seen));
+    wait_resolve(index, 3000);
+  endtask
+
+  // Find the serve cycle with reads, then clear in that cycle with the command around it.
+  task automatic set_clear_sweep();
+    int low;
+    int high;
+    int middle;
+    int serve;
+    bit seen;
+
+    note("serve cycle of an ERROR read against reserved-filter commands");
+    low = 2;
+    high = 160;
+    error_trial(1'b0, low, seen);
+    if (!seen) begin
+      fail($sformatf("a read missed a command accepted at +%0d, before its slot started", low));
+    end
+    error_trial(1'b0, high, seen);
+    if (seen) begin
+      fail($sformatf("a read saw a command accepted %0d cycles after its ring edge", high));
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      error_trial(1'b0, middle, seen);
+      if (seen) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+
+    // The first offset whose read misses the set is the serve cycle itself.
+    serve = high;
+    note($sformatf("serve cycle %0d cycles after the ring edge", serve));
+
+    note("reads and clears of bit 2 around the serve cycle");
+    for (int offset = serve - 2; offset <= serve + 2; offset++) begin
+      error_trial(1'b0, offset, seen);
+      if (seen != (offset < serve)) begin
+        fail($sformatf("read with the command at +%0d saw bit 2 %0d, so the serve cycle moved", offset, seen));
+      end
+      error_trial(1'b1, offset, seen);
+      if (seen != (offset >= serve)) begin
+        fail($sformatf("clear served at +%0d with the command accepted at +%0d leaves bit 2 %0d, expected %0d",
+                       serve, offset, seen, offset >= serve));
+      end
+    end
+    note("a set in the serve cycle of a clear wins");
+  endtask
+
+  task automatic power_on_pulse(input int cycles);
+    @(posedge clk);
+    #(clk_drive_ns);
+    por_n = 1'b0;
+    clocks(cycles);
+    #(clk_drive_ns);
+    por_n = 1'b1;
+  endtask
+
+  // Offer a reserved-filter command and a write through the reset, once the reset has acted.
+  // The write puts back the samples that the pixel holds, so the memory stays that of the
+  // box tile before the reset.
+  task automatic offer_reserved_in_reset(input logic [1:0] format, output int index);
+    while (reset_low_edges < 2 || !core_reset_open) begin
+      @(posedge clk);
+    end
+    if ($isunknown(tile_memory[5])) begin
+      fail("pixel 5 unknown to the model at the reset");
+    end
+    write_pixel(10'd5, 4'hF, 2'd1, tile_memory[5]);
+    issue(FILTER_RESERVED, format, 2'd0, 32, 32, 40'h0A_1000_0000 + 40'(resolves_issued) * 40'h1_0000,
+          (format == FORMAT_FP16) ? 16'd8192 : 16'd4096, index);
+  endtask
+
+  // Two reserved-filter tiles, the first streaming, and next-epoch writes with its subpass
+  task automatic reserved_traffic(input logic [39:0] base);
+    int first;
+    int second;
+
+    issue(FILTER_RESERVED, FORMAT_RGBA8, 2'd0, 32, 32, base, 16'd4096, first);
+    issue(FILTER_RESERVED, FORMAT_FP16, 2'd1, 32, 32, base + 40'h1_0000, 16'd8192, second);
+    wait_commands();
+    for (int i = 0; i < 400; i++) begin
+      write_pixel(10'((37 * i) % TILE_PIXELS), 4'($urandom_range(15, 1)), 2'd0, random_samples(3));
+    end
+    wait_streaming(first, 2);
+    ring_expect(REG_ERROR, ERROR_LATE_SUBPASS | ERROR_RESERVED_FILTER, "reserved filter and late subpass write");
+    wait_mid_burst();
+    if (write_queue.size() == 0) begin
+      fail("no sample write left in flight");
+    end
+  endtask
+
+  task automatic test_reserved_reset();
+    int box_tile;
+    int index;
+
+    power_up(20);
+    fill_tile(2'd0, 3);
+    program_weights_random();
+    axi_pressure(80, 60, 4);
+
+    // core reset in mid-traffic
+    note("core reset during reserved-filter tiles and sample writes");
+    reserved_traffic(40'h0A_0000_0000);
+    core_reset_pulse(12);
+    wait_ready(3000);
+    ring_expect(REG_ERROR, 32'h0, "after the core reset");
+    wait_writes();
+
+    // reserved filter in the first cycle after a core reset
+    note("reserved-filter command in the first cycle after a core reset");
+    fill_tile(2'd1, 3);
+    issue(FILTER_BOX, FORMAT_FP16, 2'd0, 32, 32, 40'h0A_0002_0000, 16'd8192, box_tile);
+    wait_resolve(box_tile, 3000);
+    fork
+      core_reset_pulse(8);
+      offer_reserved_in_reset(FORMAT_FP16, index);
+    join
+    wait_ready(3000);
+    check_first_cycle(index);
+    ring_expect(REG_ERROR, ERROR_RESERVED_FILTER, "reserved filter in the first cycle after the core reset");
+    wait_resolve(index, 3000);
+    compare_tiles(index, box_tile);
+
+    // power-on reset alone in mid-traffic
+    note("power-on reset alone during reserved-filter tiles and sample writes");
+    reserved_traffic(40'h0A_0003_0000);
+    power_on_pulse(10);
+    wait_ready(3000);
+    ring_expect(REG_ERROR, 32'h0, "after the power-on reset");
+    wait_writes();
+
+    // reserved filter in the first cycle after a power-on reset
+    note("reserved-filter command in the first cycle after a power-on reset");
+    fill_tile(2'd2, 3);
+    issue(FILTER_BOX, FORMAT_SRGB8, 2'd0, 32, 32, 40'h0A_0005_0000, 16'd4096, box_tile);
+    wait_resolve(box_tile, 3000);
+    fork
+      power_on_pulse(8);
+      offer_reserved_in_reset(FORMAT_SRGB8, index);
+    join
+    wait_ready(3000);
+    check_first_cycle(index);
+    ring_expect(REG_ERROR, ERROR_RESERVED_FILTER, "reserved filter in the first cycle after the power-on reset");
+    wait_resolve(index, 3000);
+    compare_tiles(index, box_tile);
+
+    // ring reset alone, with the bit set before it
+    note("ring reset during a reserved-filter tile");
+    ring_write(REG_ERROR, ERROR_RESERVED_FILTER);
+    ring_expect(REG_ERROR, 32'h0, "after clearing bit 2");
+    issue(FILTER_RESERVED, FORMAT_RGBA8, 2'd0, 32, 32, 40'h0A_0006_0000, 16'd4096, index);
+    wait_streaming(index, 1);
+    ring_reset_pulse(4);
+    first_access_read(0, REG_ERROR, ERROR_RESERVED_FILTER, "reserved-filter bit after a ring reset");
+    wait_resolve(index, 3000);
+
+    // reserved command accepted while the ring side is in reset
+    note("reserved-filter command during a ring reset");
+    ring_write(REG_ERROR, ERROR_RESERVED_FILTER);
+    ring_expect(REG_ERROR, 32'h0, "after clearing bit 2");
+    fork
+      ring_reset_pulse(6);
+      begin
+        ring_clocks(2);
+        issue(FILTER_RESERVED, FORMAT_RGBA8, 2'd0, 32, 32, 40'h0A_0007_0000, 16'd4096, index);
+        wait_commands();
+        if (ring_rst_n !== 1'b0) begin
+          fail("command not accepted while the ring side was in reset");
+        end
+      end
+    join
+    first_access_read(0, REG_ERROR, ERROR_RESERVED_FILTER, "reserved filter during a ring reset");
+    wait_resolve(index, 3000);
+  endtask
+
   // Watchdog
 
   initial begin
@@ -2326,7 +2744,7 @@ module rslv_top_tb;
 
     case (test_name)
       "workload", "hazard", "formats", "fp16", "custom", "reset_core", "reset_ring", "ring", "load_return",
-      "power_on": selected = 1;
+      "power_on", "reserved_filter", "reserved_reset": selected = 1;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -2349,5 +2767,7 @@ module rslv_top_tb;
   initial begin wait (selected); if (test_name == "ring") begin test_ring(); finish_run(); end end
   initial begin wait (selected); if (test_name == "load_return") begin test_load_return(); finish_run(); end end
   initial begin wait (selected); if (test_name == "power_on") begin test_power_on(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "reserved_filter") begin test_reserved_filter(); finish_run(); end end
+  initial begin wait (selected); if (test_name == "reserved_reset") begin test_reserved_reset(); finish_run(); end end
 
 endmodule
