@@ -77,10 +77,9 @@ $(HANDOFF)/rslv_top/SHA256SUMS: $(HANDOFF)/rslv_top.stamp
 	grep -q "USE POWER" $(dir $@)rslv_top.lef && grep -q "USE GROUND" $(dir $@)rslv_top.lef
 	cd $(dir $@) && sha256sum * > SHA256SUMS.tmp && mv SHA256SUMS.tmp SHA256SUMS
 
-# The partition is the same in both releases. The top of release 1.1 and
-# that of release 1.2, its metal-only change, are handed off side by side.
-handoff: $(HANDOFF)/rslv_bank/SHA256SUMS $(HANDOFF)/rslv_top/SHA256SUMS $(HANDOFF)/rslv_top-1.2/SHA256SUMS
-	@for entry in "rslv_bank:releases 1.1 and 1.2" "rslv_top:release 1.1" "rslv_top-1.2:release 1.2"; do \
+# The partition is that of release 1.1, under the top of release 1.3
+handoff: $(HANDOFF)/rslv_bank/SHA256SUMS $(HANDOFF)/rslv_top/SHA256SUMS
+	@for entry in "rslv_bank:releases 1.1 to 1.3" "rslv_top:release 1.3"; do \
 	  echo "handoff: $${entry#*:}: $(HANDOFF)/$${entry%%:*}"; ls -lh $(HANDOFF)/$${entry%%:*} | tail -n +2; done
 
 # Port timing of the top's abstract against its routed layout, at the slow
