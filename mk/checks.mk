@@ -14,7 +14,8 @@ OWN_KIT_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t
 OWN_TOP_NETLIST = $(lastword $(wildcard $(addprefix $(OWN_TOP)/,4_detail.v 5_clock.v 6_route.v 6_final.v)))
 OWN_TOP_DEF = $(lastword $(wildcard $(addprefix $(OWN_TOP)/,2_floorplan.def 3_place.def 4_detail.def 5_clock.def 6_route.def 6_final.def)))
 
-OWN_CHECKS := check-slvt check-channels check-utilization check-ir-sum scan-shift scan-shift-top scan-crossings flat-timing
+OWN_CHECKS := check-slvt check-channels check-utilization check-ir-sum scan-shift scan-shift-top scan-crossings flat-timing \
+  check-targets check-spares check-pins-release11 check-bank-release11
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Keep the shared reader's bytecode out of the checkout
@@ -54,6 +55,32 @@ scan-shift-top:
 # shift mode at the fast corner on the routed top
 scan-crossings:
 	$(call layout_script,$(OWN_TOP),scripts/scan_crossings.tcl,scan_crossings,2,BLOCK=rslv_top START=6_final CORNER=FF)
+
+# Cell and buffer targets of the final layout, from a fresh inventory
+check-targets:
+	$(MAKE) --no-print-directory cell-growth GROWTH_TOP=$(OWN_TOP)
+	scripts/check_targets.py --figures $(GROWTH_OUT)/cell_growth.tsv --layout $(OWN_TOP)/6_final.odb
+
+# Spare cells of the final layout: how many, every one free, and how near
+# every cell a group with a free spare lies
+SPARES_MIN := 460
+SPARE_REACH_UM := 20.0
+
+check-spares:
+	@mkdir -p $(OWN_OUT)
+	BLOCK=rslv_top DEF=$(OWN_TOP)/6_final.def VIEWS=$(VIEWS) RESULTS=$(OWN_TOP) SPARES_MIN=$(SPARES_MIN) \
+	  SPARE_REACH_UM=$(SPARE_REACH_UM) $(OPENROAD) scripts/check_spares_left.tcl > $(OWN_OUT)/spares.log 2>&1; status=$$?; \
+	  grep "^check_spares_left" $(OWN_OUT)/spares.log || tail -5 $(OWN_OUT)/spares.log; exit $$status
+
+# Outline and pins of the handed-off top equal to those of release 1.1
+PINS_LEF ?= $(TOP_BUILD)/handoff/rslv_top/rslv_top.lef
+
+check-pins-release11:
+	scripts/release_pins.py compare $(PINS_LEF) eco/release11_pins.txt
+
+# The partition's layout and views exactly those of release 1.1
+check-bank-release11:
+	cd $(BUILD) && grep ' rslv_bank/' $(CURDIR)/eco/release11.sha256 | sha256sum --check --strict
 
 own-checks:
 	@passed=0; failed=0; missed=""; \

@@ -292,6 +292,17 @@ def main():
     Path(arguments.out).write_text(text)
     print(f"cell_growth: wrote {arguments.out}")
 
+    # Write the final layout's figures for the target check. Every class is
+    # listed, an empty one as 0, so that a missing figure is a fault.
+    figures = {"routed_cells": placed["6_final"], "spare_cells_and_ties": spares["6_final"],
+               "hold_buffers": sum(1 for row in final.values() if row["kind"] == "hold"),
+               "clock_buffers": sum(1 for row in final.values() if row["kind"] == "clock")}
+    for item in CLASSES:
+        figures[f"hold_buffers_{item}"] = sum(1 for row in final.values() if row["kind"] == "hold" and row["class"] == item)
+    figures_path = Path(arguments.out).with_suffix(".tsv")
+    figures_path.write_text("figure\tvalue\n" + "".join(f"{name}\t{value}\n" for name, value in figures.items()))
+    print(f"cell_growth: wrote {figures_path}")
+
 
 if __name__ == "__main__":
     main()

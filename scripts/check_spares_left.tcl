@@ -1,10 +1,12 @@
-# Spare cells left after a metal-only change
+# Spare cells of a final layout
 
-# Run as: openroad -exit scripts/check_spares_left.tcl with BLOCK, VIEWS, DEF
-# and, optionally, USED (the change's list of gates and spares) in the environment.
+# Run as: openroad -exit scripts/check_spares_left.tcl with BLOCK, VIEWS, DEF,
+# SPARES_MIN and SPARE_REACH_UM in the environment.
 source flow/$::env(BLOCK)/setup.tcl
 source flow/common/checks.tcl
 set views $::env(VIEWS)
+set spares_min $::env(SPARES_MIN)
+set reach_limit $::env(SPARE_REACH_UM)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set failures 0
 
@@ -32,13 +34,16 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 
-# Sort the spares: free with every input tied low and the output open, or
-# used with no input tied and the output driving a net
+# Sort the spares: free with every input tied low and the output open, and
+# used or faulty otherwise
 set free {}
-set used {}
-set faults {}
+set taken {}
+set total 0
+set group_boxes {}
+set free_groups {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_(\w+)_\d+$} [$inst getName] -> group kind]} continue
+  incr total
   set tied 0
   set inputs 0
   set driving 0
@@ -58,41 +63,28 @@ foreach inst [$block getInsts] {
   }
   set box [$inst getBBox]
   set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+  dict lappend group_boxes $group [list [$box xMin] [$box yMin] [$box xMax]]
   if {!$driving && $tied == $inputs} {
-    dict lappend free $kind [list $group $point]
-  } elseif {$driving && $tied == 0} {
-    dict lappend used $kind [$inst getName]
+    dict lappend free $kind $point
+    dict set free_groups $group 1
   } else {
-    lappend faults [$inst getName]
+    lappend taken [$inst getName]
   }
 }
-verdict [expr {![llength $faults]}] spares/connections \
-  "[llength $faults] spares neither free nor wholly used[expr {[llength $faults] ? ": [lrange $faults 0 4]" : ""}]"
+verdict [expr {$total >= $spares_min}] spares/count "$total spare cells, at least $spares_min"
+verdict [expr {![llength $taken]}] spares/free \
+  "[expr {$total - [llength $taken]}] of $total free[expr {[llength $taken] ? ", used or faulty: [lrange $taken 0 4]" : ""}]"
 
-# Count what is used and left, by kind
-set kinds [lsort -unique [concat [dict keys $free] [dict keys $used]]]
-set used_count 0
-set free_count 0
+# Count the free spares by kind
+set kinds [lsort [dict keys $free]]
 foreach kind $kinds {
-  set n_used [expr {[dict exists $used $kind] ? [llength [dict get $used $kind]] : 0}]
-  set n_free [expr {[dict exists $free $kind] ? [llength [dict get $free $kind]] : 0}]
-  incr used_count $n_used
-  incr free_count $n_free
-  puts [format "check_spares_left: %-8s %3d used, %3d left" $kind $n_used $n_free]
-}
-if {[info exists ::env(USED)]} {
-  set channel [open $::env(USED)]
-  set listed [lsort [lmap line [split [string trim [read $channel]] "\n"] { lindex $line 1 }]]
-  close $channel
-  set found [lsort [concat {*}[dict values $used]]]
-  verdict [expr {$listed eq $found}] spares/used "[llength $found] spares used, [llength $listed] in the change's list"
+  puts [format "check_spares_left: %-8s %3d free" $kind [llength [dict get $free $kind]]]
 }
 
-# Reach of the spares left: every placed cell of the function within the
-# reach of a group that still holds a free spare, as the floorplan placed
-# them. The reach of each kind is reported, since a change uses some kinds
-# near its own cells first.
-set limit [expr {$spare_reach + 4.0}]
+# Reach of the free spares: every placed cell of the function within the
+# limit of the centre of a group that holds a free spare, measured as the
+# floorplan check measures it. The reach of each kind is reported too,
+# since a change uses some kinds near its own cells first.
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -114,22 +106,23 @@ proc farthest {cells points} {
   }
   return [expr {double($farthest) / $::scale}]
 }
-set group_points {}
 foreach kind $kinds {
-  if {![dict exists $free $kind]} {
-    puts "check_spares_left: no $kind left"
-    continue
-  }
-  foreach entry [dict get $free $kind] {
-    dict set group_points [lindex $entry 0] [lindex $entry 1]
-  }
-  set points [lmap entry [dict get $free $kind] { lindex $entry 1 }]
-  puts [format "check_spares_left: every cell within %.1f um of a free %s" [farthest $cells $points] $kind]
+  puts [format "check_spares_left: every cell within %.1f um of a free %s" [farthest $cells [dict get $free $kind]] $kind]
 }
-set reach [farthest $cells [dict values $group_points]]
-verdict [expr {$reach <= $limit}] spares/reach \
-  [format "every cell within %.1f um of a group with a free spare, at most %.1f um" $reach $limit]
-puts "check_spares_left: $used_count spares used, $free_count left"
+set centres {}
+foreach group [dict keys $free_groups] {
+  set boxes [dict get $group_boxes $group]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+  lappend centres [list [expr {($x0 + $x1) / 2}] [lindex $boxes 0 1]]
+}
+if {[llength $centres]} {
+  set reach [farthest $cells $centres]
+  verdict [expr {$reach <= $reach_limit}] spares/reach [format \
+    "every cell within %.1f um of one of the %d groups with a free spare, at most %.1f um" $reach [llength $centres] $reach_limit]
+} else {
+  verdict 0 spares/reach "no group holds a free spare"
+}
 
 if {$failures} {
   puts "check_spares_left: $design FAIL, $failures failed"

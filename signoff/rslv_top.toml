@@ -87,3 +87,30 @@ max = 363.312
 [[goal]]
 figure = "die_height_um"
 max = 181.71
+
+# Setup margin at SS and hold margin at FF, in both modes
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.005
+
+# Clock skew, no more than that of release 1.0
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.0505
+
+# Power in the workload
+[[goal]]
+figure = "power_mw"
+max = 198.60
