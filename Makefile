@@ -239,7 +239,7 @@ $(BANK)/5_clock.odb: $(BANK)/clock.stamp
 # fast view
 $(TOP)/clock.stamp: $(TOP)/4_detail.odb $(BANK_VIEWS) $(BANK)/handoff/rslv_bank_fast.lib FORCE
 	@$(STAMP) $@ "" $< $(BANK_VIEWS) $(BANK)/handoff/rslv_bank_fast.lib $(FLOW_COMMON) flow/common/clock.tcl \
-	  flow/rslv_top/setup.tcl flow/rslv_top/clock.tcl flow/rslv_top/port_clock.tcl flow/common/scan_restitch.tcl \
+	  flow/rslv_top/setup.tcl flow/rslv_top/clock.tcl flow/common/scan_restitch.tcl \
 	  flow/rslv_top/hold.tcl
 
 $(TOP)/5_clock.odb: $(TOP)/clock.stamp

@@ -1,4 +1,4 @@
-# Scan chains stitched again by clock leaf
+# Scan chains stitched again by clock branch
 
 set block [ord::get_db_block]
 
@@ -46,34 +46,61 @@ proc driver_location {net} {
   return {0 0}
 }
 
-# Order the flops of one clock leaf after leaf, each time the leaf nearest
-# by its centre, and within a leaf the nearest flop each time
-proc leaf_order {insts leaf place start} {
-  set members {}
-  foreach inst $insts {
-    dict lappend members [dict get $leaf [$inst getName]] $inst
+# Clock nets from the root down to a register's own net
+proc clock_path {net} {
+  set path [list [$net getName]]
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$inst findITerm $input]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} break
+    set net [$iterm getNet]
+    set path [linsert $path 0 [$net getName]]
   }
-  set groups {}
-  foreach {net group} $members {
-    set sum_x 0
-    set sum_y 0
-    foreach inst $group {
-      lassign [dict get $place [$inst getName]] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set count [llength $group]
-    lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $group]
-  }
+  return $path
+}
 
-  lassign $start here_x here_y
+# Centre of a list of {inst path x y}
+proc items_centre {items} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    incr sum_x [lindex $item 2]
+    incr sum_y [lindex $item 3]
+  }
+  list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
+}
+
+# Order flops by a walk of the clock tree, so that neighbours in a chain
+# share a branch: at each net of the tree its branches are taken one after
+# the other, the nearest first, and the flops on the net itself nearest
+# flop first. Items are {inst path x y}, and the order ends where here names.
+proc tree_order {items depth here_name} {
+  upvar 1 $here_name here
+  set direct {}
+  set branches {}
+  foreach item $items {
+    set path [lindex $item 1]
+    if {[llength $path] == $depth + 1} {
+      lappend direct $item
+    } else {
+      dict lappend branches [lindex $path [expr {$depth + 1}]] $item
+    }
+  }
+  set groups [lmap branch [dict values $branches] { list 0 $branch }]
+  if {[llength $direct]} {
+    lappend groups [list 1 $direct]
+  }
   set order {}
   while {[llength $groups]} {
+    lassign $here here_x here_y
     set best 0
     set best_distance -1
     set position 0
     foreach group $groups {
-      lassign $group x y
+      lassign [items_centre [lindex $group 1]] x y
       set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
       if {$best_distance < 0 || $distance < $best_distance} {
         set best $position
@@ -81,15 +108,20 @@ proc leaf_order {insts leaf place start} {
       }
       incr position
     }
-    set remaining [lindex $groups $best 2]
+    lassign [lindex $groups $best] on_net group
     set groups [lreplace $groups $best $best]
-
+    if {!$on_net} {
+      lappend order {*}[tree_order $group [expr {$depth + 1}] here]
+      continue
+    }
+    set remaining $group
     while {[llength $remaining]} {
+      lassign $here here_x here_y
       set best 0
       set best_distance -1
       set position 0
-      foreach inst $remaining {
-        lassign [dict get $place [$inst getName]] x y
+      foreach item $remaining {
+        lassign $item inst path x y
         set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
         if {$best_distance < 0 || $distance < $best_distance} {
           set best $position
@@ -97,10 +129,10 @@ proc leaf_order {insts leaf place start} {
         }
         incr position
       }
-      set inst [lindex $remaining $best]
+      lassign [lindex $remaining $best] inst path x y
       set remaining [lreplace $remaining $best $best]
       lappend order $inst
-      lassign [dict get $place [$inst getName]] here_x here_y
+      set here [list $x $y]
     }
   }
   return $order
@@ -305,8 +337,12 @@ foreach root [lsort -unique [lmap chain $scan_chains { lindex $chain 0 }]] {
   if {![dict exists $flops $root]} {
     flow_fail "no scan flops on $root"
   }
-  set start [driver_location [dict get $heads [lindex $indexes 0]]]
-  set order [leaf_order [dict get $flops $root] $leaf $place $start]
+  set here [driver_location [dict get $heads [lindex $indexes 0]]]
+  set items [lmap inst [dict get $flops $root] {
+    lassign [dict get $place [$inst getName]] x y
+    list $inst [clock_path [[$inst findITerm CLK] getNet]] $x $y
+  }]
+  set order [tree_order $items 0 here]
   set count [llength $indexes]
   set total [llength $order]
   foreach index $indexes part [lsearch -all $indexes *] {

@@ -50,6 +50,13 @@ set fences {
   east_channel 25 {u_load_return.stage2_* u_load_return.u_stage2_gate.*}
 }
 
+# Clock tree: buffer sizes, and the latency asked at the port-input
+# registers' clock pins against the rest of the tree, in ps (specification,
+# section Clock tree)
+set clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set port_clock_advance -22
+
 # Routing: no global-route capacity cut, the hold margin kept on the global
 # routes, and setup repaired with scan enable low. The enable's paths time
 # at the 10 ns shift clock, and at the core period they would take the
