@@ -68,5 +68,18 @@ puts [format "flow: port registers from %.1f to %.1f ps of the mean arrival %.1f
   [tcl::mathfunc::min {*}$port_offsets] [tcl::mathfunc::max {*}$port_offsets] $clock_mean \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
+# Stop where a port register stands further from the mean than 80% of the
+# port skew limit, which the sign-off holds at every corner
+set port_skew_limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+set port_furthest [tcl::mathfunc::max {*}[lmap offset $port_offsets { expr {abs($offset)} }]]
+if {$port_furthest > 0.8 * $port_skew_limit} {
+  flow_fail [format "a port register stands %.1f ps from the mean, beyond 80%% of the %.2f ps limit" $port_furthest $port_skew_limit]
+}
+
+# Let hold repair use the kit's delay cells, which the flow's cell list
+# bars with the other small cells. One of them stands for two or three
+# small buffers on a port input.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 # Stitch the chains again now that the tree is known
 source flow/common/scan_restitch.tcl

@@ -21,6 +21,9 @@ flow_check_sdc $results/$stage.sdc.log
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# Let hold repair use the delay cells, as at the clock stage
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 # Mend hold and legalize
 estimate_parasitics -placement
 report_worst_slack -min
