@@ -7,7 +7,7 @@ GROWTH_TOP := $(BUILD)/rslv_top
 GROWTH_OUT := $(BUILD)/growth
 GROWTH_THREADS := 3
 GROWTH_RUN ?= the current layout
-GROWTH_STAGES := 1_synth 2_floorplan 3_place 4_detail 5_clock 6_1_global 6_route 6_eco 6_final
+GROWTH_STAGES := 1_synth 2_floorplan 3_place 4_detail 5_clock 6_1_global 6_route 6_eco 6_eco2 6_final
 growth_corner_6_route := GROWTH_CORNER=SS
 growth_corner_6_final := GROWTH_CORNER=FF
 

@@ -45,7 +45,7 @@ $(HANDOFF)/rslv_bank.stamp: $(HANDOFF_BANK_FILES) FORCE
 # partition views. The final stage's list of inputs is that of
 # mk/top_route.mk, and a change there fails here until both agree.
 $(HANDOFF)/rslv_bank/SHA256SUMS: $(HANDOFF)/rslv_bank.stamp $(HANDOFF)/rslv_top.stamp
-	scripts/stamp_check.sh $(ROUTE_TOP)/final.stamp "" $(ROUTE_TOP)/6_eco.odb $(TOP_BANK_VIEWS) $(TOP_COMMON) \
+	scripts/stamp_check.sh $(ROUTE_TOP)/final.stamp "" $(ROUTE_TOP)/6_eco2.odb $(TOP_BANK_VIEWS) $(TOP_COMMON) \
 	  flow/common/finish.tcl $(TOP_SDC)
 	for corner in slow:SS typical:TT fast:FF; do \
 	  scripts/stamp_check.sh $(HANDOFF_TOP)/views_$${corner%:*}.stamp "CORNER=$${corner#*:}" $(HANDOFF_TOP_VIEW_INPUTS) \

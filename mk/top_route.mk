@@ -11,8 +11,17 @@ TOP_SDC := constraints/rslv_top.func.sdc constraints/rslv_top.shift.sdc
 TOP_BANK_VIEWS := $(TOP_HANDOFF_BANK)/rslv_bank.lef $(TOP_HANDOFF_BANK)/rslv_bank_slow.lib \
   $(TOP_HANDOFF_BANK)/rslv_bank_fast.lib
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_TIMING := flow/rslv_top/extract.tcl flow/rslv_top/timing.tcl
 
-.PHONY: route-top eco-top final-top gds-top signoff-top
+.PHONY: route-top eco-top final-top timing-top gds-top signoff-top
+
+# Extract a routed stage of the top as the sign-off does, from its DEF
+# $(call extract_top,stage)
+define extract_top
+STAGE=$1 RESULTS=$(ROUTE_TOP) VIEWS=$(VIEWS) $(OPENROAD) flow/rslv_top/extract.tcl > $(ROUTE_TOP)/$1_rcx.log 2>&1 \
+  || { tail -20 $(ROUTE_TOP)/$1_rcx.log; exit 1; }
+@grep "^flow" $(ROUTE_TOP)/$1_rcx.log
+endef
 
 # Global and detailed routing
 route-top: $(ROUTE_TOP)/6_route.odb
@@ -23,24 +32,69 @@ $(ROUTE_TOP)/route.stamp: $(ROUTE_TOP)/5_clock.odb FORCE
 $(ROUTE_TOP)/6_route.odb: $(ROUTE_TOP)/route.stamp
 	$(call layout,rslv_top,flow/common/route.tcl,6_route)
 
+# Timing of the routed database as the sign-off times it, at each corner in
+# a session of its own. The ECO reads these parasitics and the constraints
+# that each session resolved.
+$(ROUTE_TOP)/route_timing.stamp: $(ROUTE_TOP)/6_route.odb FORCE
+	@$(TOP_STAMP) $@ "" $< $(TOP_BANK_VIEWS) flow/common/checks.tcl flow/rslv_top/setup.tcl $(TOP_TIMING) \
+	  constraints/rslv_top.func.sdc
+
+$(ROUTE_TOP)/6_route_func_FF.sdc: $(ROUTE_TOP)/route_timing.stamp
+	$(call extract_top,6_route)
+	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_route_func_SS,START=6_route MODE=func CORNER=SS)
+	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_route_func_FF,START=6_route MODE=func CORNER=FF)
+
 # Hold at the fast corner and setup at the slow corner on the routed database
 eco-top: $(ROUTE_TOP)/6_eco.odb
 
-$(ROUTE_TOP)/eco.stamp: $(ROUTE_TOP)/6_route.odb FORCE
+$(ROUTE_TOP)/eco.stamp: $(ROUTE_TOP)/6_route.odb $(ROUTE_TOP)/6_route_func_FF.sdc FORCE
 	@$(TOP_STAMP) $@ "" $< $(TOP_BANK_VIEWS) flow/common/checks.tcl flow/rslv_top/setup.tcl flow/rslv_top/eco.tcl \
-	  constraints/rslv_top.func.sdc
+	  $(ROUTE_TOP)/6_route.rcx.spef $(ROUTE_TOP)/6_route_func_SS.sdc $(ROUTE_TOP)/6_route_func_FF.sdc
 
 $(ROUTE_TOP)/6_eco.odb: $(ROUTE_TOP)/eco.stamp
 	$(call layout,rslv_top,flow/rslv_top/eco.tcl,6_eco)
 
-# Fill, route check, final database and netlist
-final-top: $(ROUTE_TOP)/6_final.odb
+# The ECO again, on the first one's wires and the port budgets that they
+# give, since the register that the budgets count from moves with them
+$(ROUTE_TOP)/eco_timing.stamp: $(ROUTE_TOP)/6_eco.odb FORCE
+	@$(TOP_STAMP) $@ "" $< $(TOP_BANK_VIEWS) flow/common/checks.tcl flow/rslv_top/setup.tcl $(TOP_TIMING) \
+	  constraints/rslv_top.func.sdc
 
-$(ROUTE_TOP)/final.stamp: $(ROUTE_TOP)/6_eco.odb FORCE
+$(ROUTE_TOP)/6_eco_func_FF.sdc: $(ROUTE_TOP)/eco_timing.stamp
+	$(call extract_top,6_eco)
+	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_eco_func_SS,START=6_eco MODE=func CORNER=SS)
+	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_eco_func_FF,START=6_eco MODE=func CORNER=FF)
+
+$(ROUTE_TOP)/eco2.stamp: $(ROUTE_TOP)/6_eco.odb $(ROUTE_TOP)/6_eco_func_FF.sdc FORCE
+	@$(TOP_STAMP) $@ "" $< $(TOP_BANK_VIEWS) flow/common/checks.tcl flow/rslv_top/setup.tcl flow/rslv_top/eco.tcl \
+	  $(ROUTE_TOP)/6_eco.rcx.spef $(ROUTE_TOP)/6_eco_func_SS.sdc $(ROUTE_TOP)/6_eco_func_FF.sdc
+
+$(ROUTE_TOP)/6_eco2.odb: $(ROUTE_TOP)/eco2.stamp
+	$(call layout,rslv_top,flow/rslv_top/eco.tcl,6_eco2,START=6_eco STAGE=6_eco2)
+
+# Fill, route check, final database and netlist
+final-top: $(ROUTE_TOP)/6_final.odb timing-top
+
+$(ROUTE_TOP)/final.stamp: $(ROUTE_TOP)/6_eco2.odb FORCE
 	@$(TOP_STAMP) $@ "" $< $(TOP_BANK_VIEWS) $(TOP_COMMON) flow/common/finish.tcl $(TOP_SDC)
 
 $(ROUTE_TOP)/6_final.odb: $(ROUTE_TOP)/final.stamp
-	$(call layout,rslv_top,flow/common/finish.tcl,6_final,START=6_eco)
+	$(call layout,rslv_top,flow/common/finish.tcl,6_final,START=6_eco2)
+
+# Final timing as the sign-off times it: each mode at the slow and the fast
+# corner, one session each. These are the flow's final figures, since the
+# final stage times the slow corner alone on the layout tool's extraction.
+timing-top: $(ROUTE_TOP)/6_final_shift_FF.sdc
+
+$(ROUTE_TOP)/final_timing.stamp: $(ROUTE_TOP)/6_final.odb FORCE
+	@$(TOP_STAMP) $@ "" $< $(TOP_BANK_VIEWS) flow/common/checks.tcl flow/rslv_top/setup.tcl $(TOP_TIMING) $(TOP_SDC)
+
+$(ROUTE_TOP)/6_final_shift_FF.sdc: $(ROUTE_TOP)/final_timing.stamp
+	$(call extract_top,6_final)
+	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_final_func_SS,START=6_final MODE=func CORNER=SS)
+	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_final_func_FF,START=6_final MODE=func CORNER=FF)
+	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_final_shift_SS,START=6_final MODE=shift CORNER=SS)
+	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_final_shift_FF,START=6_final MODE=shift CORNER=FF)
 
 # Stream the top with the kit's cells and the routed partition's GDS. The
 # staging register files have no layout and stay empty, so sign-off takes
@@ -50,7 +104,7 @@ TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
   $(abspath $(VIEWS)/fakeregfile_128x64.lef) $(abspath $(TOP_HANDOFF_BANK)/rslv_bank.lef)
 TOP_GDS_IN := $(foreach vt,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(abspath $(TOP_HANDOFF_BANK)/rslv_bank.gds)
-gds-top: $(ROUTE_TOP)/6_final.gds
+gds-top: $(ROUTE_TOP)/6_final.gds timing-top
 
 $(ROUTE_TOP)/klayout.lyt: $(TOP_KIT)/KLayout/asap7.lyt mk/top_route.mk
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@

@@ -9,7 +9,7 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-STAGES = ["1_synth", "2_floorplan", "3_place", "4_detail", "5_clock", "6_1_global", "6_route", "6_eco", "6_final"]
+STAGES = ["1_synth", "2_floorplan", "3_place", "4_detail", "5_clock", "6_1_global", "6_route", "6_eco", "6_eco2", "6_final"]
 CLASSES = ["load_return", "bank_in", "bank_out", "top_ports", "control", "scan", "macro", "clock", "fill", "other"]
 CLASS_NAMES = {
     "load_return": "Load-return bus",
@@ -48,6 +48,7 @@ STAGE_LOGS = {
     "6_1_global": ["6_route"],
     "6_route": [],
     "6_eco": ["6_eco"],
+    "6_eco2": ["6_eco2"],
     "6_final": ["6_final"],
 }
 GENERATOR = "made by scripts/cell_growth.tcl"

@@ -72,7 +72,7 @@ proc is_repeater {master} {
 # Mark the nets with a routed segment over a partition
 set over_bank [dict create]
 set wire_rows {}
-set routed [expr {[lsearch {6_route 6_eco 6_final} $stage] >= 0}]
+set routed [expr {[lsearch {6_route 6_eco 6_eco2 6_final} $stage] >= 0}]
 set bank_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "rslv_bank"} {

@@ -2,11 +2,12 @@
 
 # The route stage repairs at the slow corner alone, so hold into the staging
 # macros fails at the fast corner after routing. Setup and hold are mended
-# here on the routed database with the slow and the fast corner loaded
-# together, and the changed nets are routed again.
+# here on the routed database at the slow and the fast corner, and the
+# changed nets are routed again. The ECO runs twice, the second time on
+# the first one's wires and port budgets.
 source flow/rslv_top/setup.tcl
-set stage 6_eco
-set start 6_route
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_eco"}]
+set start [expr {[info exists ::env(START)] ? $::env(START) : "6_route"}]
 source flow/common/checks.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(RESULTS)
@@ -26,21 +27,35 @@ foreach lef $block_lefs {
 
 # Read the slow and the fast corner, standard cells first, with the
 # partition's view of each corner
-define_corners slow fast
 foreach {role corner} {slow SS fast FF} {
+  set libraries {}
   foreach family {AO INVBUF OA SIMPLE} {
     set stamp [expr {$family eq "INVBUF" ? "220122" : "211120"}]
     foreach vt {LVT RVT SLVT} {
-      read_liberty -corner $role $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${stamp}.lib.gz
+      lappend libraries $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${stamp}.lib.gz
     }
   }
-  read_liberty -corner $role $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+  lappend libraries $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
   foreach macro $macros {
-    read_liberty -corner $role $views/$macro.lib
+    lappend libraries $views/$macro.lib
   }
   foreach lib $block_libs {
-    read_liberty -corner $role [string map [list _slow.lib _${role}.lib] $lib]
+    lappend libraries [string map [list _slow.lib _${role}.lib] $lib]
   }
+  foreach library $libraries {
+    read_liberty $library
+  }
+  dict set corner_libraries $role $libraries
+}
+
+# Time each corner in a mode of its own, as the sign-off times each corner
+# in a session of its own. The port budgets count from the register
+# nearest the mean clock arrival of the corners that the constraints see.
+# With both corners in one mode that register lay between the two, up to
+# 2 ps from the one that the sign-off picks at either corner.
+foreach role {slow fast} {
+  set_mode $role
+  define_scene $role -mode $role -liberty [dict get $corner_libraries $role]
 }
 read_db $results/$start.odb
 
@@ -52,32 +67,34 @@ report_tns > $results/$stage.corners.log
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {DFFHQx4_* DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Let hold repair use the delay cells, as at the clock stage
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
-# Extract the wires, and then read the constraints with the tree built.
-# The port budgets count from the register nearest the mean clock arrival,
-# which the constraints pick when they are read. Read before the wires, as
-# the sign-off does not, the pick rested on cell delays alone, and hold on
-# the load-return inputs read about 25 ps better here than at sign-off.
-# Read after them, the two differ by about 1.3 ps (run 017).
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/$stage.before.spef
-read_spef $results/$stage.before.spef
-set ::clock_tree_built 1
-log_begin $results/$stage.sdc.log
-read_sdc $sdc
-log_end
-flow_check_sdc $results/$stage.sdc.log
-set_propagated_clock [all_clocks]
-puts "flow: port budgets count from [get_full_name [lindex $::core end]]"
+# Read the parasitics that the route's timing extracted as the sign-off
+# does, and each corner's constraints as that timing resolved them, with
+# the register that the port budgets count from at that corner. The
+# layout tool's own extraction reads about 10% more capacitance, which on
+# the release 1.1 top put hold at the fast corner 2 ps above the
+# sign-off's and setup at the slow corner 4 ps below it.
+read_spef $results/$start.rcx.spef
+foreach {role corner} {slow SS fast FF} {
+  log_begin $results/$stage.$role.sdc.log
+  read_sdc -mode $role $results/${start}_func_$corner.sdc
+  log_end
+  flow_check_sdc $results/$stage.$role.sdc.log
+}
 
-# Time on extracted wires, functional mode and then with scan enable free
+# Time both corners, functional mode and then with scan enable free
 puts "flow: before the ECO, functional mode"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+set_mode fast
 unset_case_analysis [get_ports scan_en]
-puts "flow: before the ECO, scan enable free"
+puts "flow: before the ECO, scan enable free at the fast corner"
 report_worst_slack -min
 
 # Mend hold with the shift paths in view, then setup in the functional
@@ -92,9 +109,17 @@ global_route -start_incremental
 # sees the final drivers. A hold buffer of the route stage, placed away from
 # the weak sum output of a full adder, left 366 ps of slew against 320 ps at
 # the sign-off (run 017), so 10% of each limit is kept in hand.
+# Each repair works in the mode of its corner: slew and setup at the slow
+# one, where the limits bind, and hold at the fast one with scan enable free.
+set_mode slow
 repair_design -slew_margin 10 -cap_margin 10
+set_mode fast
 repair_timing -hold -hold_margin $eco_hold_margin
-set_case_analysis 0 [get_ports scan_en]
+
+# Mend slew again, since a delay cell of the hold repair can stand before a
+# long wire (450 ps of slew against 320 ps in run 020)
+set_mode slow
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $eco_setup_margin
 detailed_placement
 global_route -end_incremental
@@ -106,24 +131,8 @@ detailed_route -output_drc $results/$stage.drc.rpt -verbose 1
 set antennas [check_antennas -report_file $results/$stage.antenna.rpt]
 puts "flow: $antennas antenna violations"
 
-# Check and save before extraction
+# Check and save
 flow_check_macros
 flow_check_supplies
 report_design_area
 flow_write $results $stage
-
-# Time again on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/$stage.spef
-read_spef $results/$stage.spef
-report_checks -path_delay min -group_path_count 20 > $results/$stage.hold.rpt
-report_check_types -max_slew -max_capacitance -violators > $results/$stage.slew.rpt
-puts "flow: after the ECO, [llength [regexp -all -inline {VIOLATED} [read [open $results/$stage.slew.rpt]]]] slew and load violations"
-puts "flow: after the ECO, scan enable free"
-report_worst_slack -min
-set_case_analysis 0 [get_ports scan_en]
-report_checks -path_delay max -group_path_count 20 > $results/$stage.setup.rpt
-puts "flow: after the ECO, functional mode"
-report_worst_slack -max
-report_worst_slack -min
-report_tns

@@ -69,7 +69,7 @@ set route_functional_setup 1
 set route_output_buffers 1
 
 # Hold margin of the ECO on the routed database, at the fast corner
-set eco_hold_margin 5
+set eco_hold_margin 6
 
 # Fill: plain fillers of every threshold flavour and no decaps, which can
 # break spacing to the wires over them
