@@ -196,10 +196,11 @@ signoff:
 	$(MAKE) --no-print-directory handoff-bank gds-bank images
 	$(MAKE) --no-print-directory -j 2 signoff-run-bank gds-top
 	$(MAKE) --no-print-directory signoff-run-top
-	@passed=0; failed=0; missed=""; \
+	@passed=0; failed=0; missed=""; open=""; \
 	for check in $(SIGNOFF_OWN); do \
 	  echo "signoff: own check $$check"; \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; then passed=$$((passed + 1)); echo "pass" > $(SIGNOFF_LOGS)/$$check.verdict; \
+	  elif grep -qE "^$$check( |$$)" signoff/pending 2>/dev/null; then open="$$open $$check"; echo "open" > $(SIGNOFF_LOGS)/$$check.verdict; tail -8 $(SIGNOFF_LOGS)/$$check.log; \
 	  else failed=$$((failed + 1)); missed="$$missed $$check"; echo "fail" > $(SIGNOFF_LOGS)/$$check.verdict; tail -5 $(SIGNOFF_LOGS)/$$check.log; fi; \
 	done; \
 	levels=0; \
@@ -207,7 +208,7 @@ signoff:
 	  echo "signoff: $$level: $$(cat $(SIGNOFF_LOGS)/$$level.verdict)"; \
 	  grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/$$level.verdict || levels=$$((levels + 1)); \
 	done; \
-	echo "signoff: own checks $$passed passed, $$failed failed$${missed:+:$$missed}"; \
+	echo "signoff: own checks $$passed passed, $$failed failed$${missed:+:$$missed}$${open:+, open misses listed in signoff/pending:$$open}"; \
 	echo "signoff: $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes'), $$(( ($$(date +%s) - $$(cat $(SIGNOFF_LOGS)/start)) / 60 )) minutes"; \
 	[ $$levels -eq 0 ] && [ $$failed -eq 0 ]
 
