@@ -11,7 +11,7 @@ TOP_SDC := constraints/rslv_top.func.sdc constraints/rslv_top.shift.sdc
 TOP_BANK_VIEWS := $(TOP_HANDOFF_BANK)/rslv_bank.lef $(TOP_HANDOFF_BANK)/rslv_bank_slow.lib \
   $(TOP_HANDOFF_BANK)/rslv_bank_fast.lib
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
-TOP_TIMING := flow/rslv_top/extract.tcl flow/rslv_top/timing.tcl
+TOP_TIMING = flow/rslv_top/extract.tcl flow/rslv_top/timing.tcl $(TOP_CLOCK_GATE_LIBS)
 
 .PHONY: route-top eco-top final-top timing-top gds-top signoff-top
 
@@ -22,6 +22,23 @@ STAGE=$1 RESULTS=$(ROUTE_TOP) VIEWS=$(VIEWS) $(OPENROAD) flow/rslv_top/extract.t
   || { tail -20 $(ROUTE_TOP)/$1_rcx.log; exit 1; }
 @grep "^flow" $(ROUTE_TOP)/$1_rcx.log
 endef
+
+# Time a routed stage of the top at one corner and mode from its DEF, with
+# OpenROAD's timer, which reads the kit's full adders as the sign-off does
+# $(call time_top,stage,mode,corner)
+define time_top
+START=$1 MODE=$2 CORNER=$3 BLOCK=rslv_top RESULTS=$(ROUTE_TOP) VIEWS=$(VIEWS) $(OPENROAD) flow/rslv_top/timing.tcl \
+  > $(ROUTE_TOP)/$1_$2_$3.log 2>&1 || { tail -20 $(ROUTE_TOP)/$1_$2_$3.log; exit 1; }
+@grep -E "^(flow|FAIL)" $(ROUTE_TOP)/$1_$2_$3.log
+endef
+
+# The kit's flops and clock gates with the gates' enable condition taken
+# off their clock arcs, for the top's timing in the shift mode
+TOP_CLOCK_GATE_LIBS := $(foreach corner,SS FF,$(VIEWS)/clock_gates/asap7sc7p5t_SEQ_LVT_$(corner)_nldm_220123.lib)
+$(VIEWS)/clock_gates/%.lib: $(TOP_KIT)/lib/NLDM/%.lib mk/top_route.mk
+	mkdir -p $(dir $@)
+	sed -e '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@
+	@grep -q 'cell (ICGx1_ASAP7_75t_L)' $@
 
 # Global and detailed routing
 route-top: $(ROUTE_TOP)/6_route.odb
@@ -35,14 +52,14 @@ $(ROUTE_TOP)/6_route.odb: $(ROUTE_TOP)/route.stamp
 # Timing of the routed database as the sign-off times it, at each corner in
 # a session of its own. The ECO reads these parasitics and the constraints
 # that each session resolved.
-$(ROUTE_TOP)/route_timing.stamp: $(ROUTE_TOP)/6_route.odb FORCE
+$(ROUTE_TOP)/route_timing.stamp: $(ROUTE_TOP)/6_route.odb $(TOP_CLOCK_GATE_LIBS) FORCE
 	@$(TOP_STAMP) $@ "" $< $(TOP_BANK_VIEWS) flow/common/checks.tcl flow/rslv_top/setup.tcl $(TOP_TIMING) \
 	  constraints/rslv_top.func.sdc
 
 $(ROUTE_TOP)/6_route_func_FF.sdc: $(ROUTE_TOP)/route_timing.stamp
 	$(call extract_top,6_route)
-	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_route_func_SS,START=6_route MODE=func CORNER=SS)
-	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_route_func_FF,START=6_route MODE=func CORNER=FF)
+	$(call time_top,6_route,func,SS)
+	$(call time_top,6_route,func,FF)
 
 # Hold at the fast corner and setup at the slow corner on the routed database
 eco-top: $(ROUTE_TOP)/6_eco.odb
@@ -56,14 +73,14 @@ $(ROUTE_TOP)/6_eco.odb: $(ROUTE_TOP)/eco.stamp
 
 # The ECO again, on the first one's wires and the port budgets that they
 # give, since the register that the budgets count from moves with them
-$(ROUTE_TOP)/eco_timing.stamp: $(ROUTE_TOP)/6_eco.odb FORCE
+$(ROUTE_TOP)/eco_timing.stamp: $(ROUTE_TOP)/6_eco.odb $(TOP_CLOCK_GATE_LIBS) FORCE
 	@$(TOP_STAMP) $@ "" $< $(TOP_BANK_VIEWS) flow/common/checks.tcl flow/rslv_top/setup.tcl $(TOP_TIMING) \
 	  constraints/rslv_top.func.sdc
 
 $(ROUTE_TOP)/6_eco_func_FF.sdc: $(ROUTE_TOP)/eco_timing.stamp
 	$(call extract_top,6_eco)
-	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_eco_func_SS,START=6_eco MODE=func CORNER=SS)
-	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_eco_func_FF,START=6_eco MODE=func CORNER=FF)
+	$(call time_top,6_eco,func,SS)
+	$(call time_top,6_eco,func,FF)
 
 $(ROUTE_TOP)/eco2.stamp: $(ROUTE_TOP)/6_eco.odb $(ROUTE_TOP)/6_eco_func_FF.sdc FORCE
 	@$(TOP_STAMP) $@ "" $< $(TOP_BANK_VIEWS) flow/common/checks.tcl flow/rslv_top/setup.tcl flow/rslv_top/eco.tcl \
@@ -86,15 +103,15 @@ $(ROUTE_TOP)/6_final.odb: $(ROUTE_TOP)/final.stamp
 # final stage times the slow corner alone on the layout tool's extraction.
 timing-top: $(ROUTE_TOP)/6_final_shift_FF.sdc
 
-$(ROUTE_TOP)/final_timing.stamp: $(ROUTE_TOP)/6_final.odb FORCE
+$(ROUTE_TOP)/final_timing.stamp: $(ROUTE_TOP)/6_final.odb $(TOP_CLOCK_GATE_LIBS) FORCE
 	@$(TOP_STAMP) $@ "" $< $(TOP_BANK_VIEWS) flow/common/checks.tcl flow/rslv_top/setup.tcl $(TOP_TIMING) $(TOP_SDC)
 
 $(ROUTE_TOP)/6_final_shift_FF.sdc: $(ROUTE_TOP)/final_timing.stamp
 	$(call extract_top,6_final)
-	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_final_func_SS,START=6_final MODE=func CORNER=SS)
-	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_final_func_FF,START=6_final MODE=func CORNER=FF)
-	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_final_shift_SS,START=6_final MODE=shift CORNER=SS)
-	$(call layout,rslv_top,flow/rslv_top/timing.tcl,6_final_shift_FF,START=6_final MODE=shift CORNER=FF)
+	$(call time_top,6_final,func,SS)
+	$(call time_top,6_final,func,FF)
+	$(call time_top,6_final,shift,SS)
+	$(call time_top,6_final,shift,FF)
 
 # Stream the top with the kit's cells and the routed partition's GDS. The
 # staging register files have no layout and stay empty, so sign-off takes

@@ -105,6 +105,55 @@ report_worst_slack -min
 set eco_setup_margin 20
 global_route -start_incremental
 
+# Merge each string of hold cells that the earlier stages left one after
+# another on a path into its first cell, made the kit's largest delay cell.
+# Each stage adds a small cell of its own where hold still misses, and in
+# run 020 1,236 of 3,279 hold cells stood behind another. The repairs below
+# put back what a path still needs. The second pass merges what the first
+# one added.
+proc hold_cell {inst} {
+  expr {$inst ne "NULL" && [regexp {^hold[0-9]} [$inst getName]]}
+}
+proc net_loads {net} {
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  expr {[llength [$net getBTerms]] ? {} : $loads}
+}
+set block [ord::get_db_block]
+set delay_cell [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+set merged 0
+set strings 0
+foreach name [lmap inst [$block getInsts] { expr {[hold_cell $inst] ? [$inst getName] : [continue]} }] {
+  set head [$block findInst $name]
+  if {$head eq "NULL"} continue
+  set input [[$head findITerm A] getNet]
+  set driver [$input getFirstOutput]
+  if {$driver ne "NULL" && [hold_cell [$driver getInst]] && [llength [net_loads $input]] == 1} continue
+  set string [list $head]
+  while 1 {
+    set loads [net_loads [[[lindex $string end] findITerm Y] getNet]]
+    if {[llength $loads] != 1 || ![hold_cell [[lindex $loads 0] getInst]]} break
+    lappend string [[lindex $loads 0] getInst]
+  }
+  set tail_net [[[lindex $string end] findITerm Y] getNet]
+  if {[llength $string] < 2 || [llength [$tail_net getBTerms]]} continue
+  set head_net [[$head findITerm Y] getNet]
+  foreach iterm [net_loads $tail_net] {
+    $iterm disconnect
+    $iterm connect $head_net
+  }
+  foreach cell [lrange $string 1 end] {
+    set net [[$cell findITerm Y] getNet]
+    odb::dbInst_destroy $cell
+    if {$net ne "NULL" && $net ne $head_net && [llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  $head swapMaster $delay_cell
+  incr strings
+  incr merged [expr {[llength $string] - 1}]
+}
+puts "flow: $merged hold cells merged into the first cell of $strings strings"
+
 # Mend slew and load first, on the extracted wires, so that the hold repair
 # sees the final drivers. A hold buffer of the route stage, placed away from
 # the weak sum output of a full adder, left 366 ps of slew against 320 ps at

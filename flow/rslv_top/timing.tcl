@@ -23,21 +23,24 @@ foreach lef $block_lefs {
   read_lef $lef
 }
 
-# Read the one corner, standard cells first, with the partition's view of it
+# Read the one corner, standard cells first, with the partition's view of
+# it. The flops and clock gates come from a copy whose clock gates pass the
+# clock whatever their enables, since scan enable is held high in the shift
+# mode and the kit's gates pass no edge under a held test enable.
 foreach family {AO INVBUF OA SIMPLE} {
   set stamp [expr {$family eq "INVBUF" ? "220122" : "211120"}]
   foreach vt {LVT RVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_${stamp}.lib.gz
   }
 }
-read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+read_liberty $views/clock_gates/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
 foreach macro $macros {
   read_liberty $views/$macro.lib
 }
 foreach lib $block_libs {
   read_liberty [string map [list _slow.lib _$role.lib] $lib]
 }
-read_db $results/$start.odb
+read_def $results/$start.def
 
 # Read the parasitics, then the mode's constraints with the tree built. The
 # port budgets count from the register nearest the mean clock arrival over
