@@ -15,7 +15,7 @@ OWN_TOP_NETLIST = $(lastword $(wildcard $(addprefix $(OWN_TOP)/,4_detail.v 5_clo
 OWN_TOP_DEF = $(lastword $(wildcard $(addprefix $(OWN_TOP)/,2_floorplan.def 3_place.def 4_detail.def 5_clock.def 6_route.def 6_final.def)))
 
 OWN_CHECKS := check-slvt check-channels check-utilization check-ir-sum scan-shift scan-shift-top scan-crossings flat-timing \
-  check-targets check-spares check-pins-release11 check-bank-release11
+  check-targets check-spares check-pins-release11 check-bank-release11 xcheck-netlist
 .PHONY: own-checks $(OWN_CHECKS)
 
 # Keep the shared reader's bytecode out of the checkout
@@ -55,6 +55,11 @@ scan-shift-top:
 # shift mode at the fast corner on the routed top
 scan-crossings:
 	$(call layout_script,$(OWN_TOP),scripts/scan_crossings.tcl,scan_crossings,2,BLOCK=rslv_top START=6_final CORNER=FF)
+
+# Four-state reset check of the routed top with the partition's netlist:
+# every control output known after each reset, and ERROR read back as 0
+xcheck-netlist:
+	THREADS=2 scripts/xcheck_netlist.sh $(OWN_TOP)/6_final.v $(OWN_BANK)/handoff/rslv_bank.v $(OWN_OUT)/xcheck_netlist
 
 # Cell and buffer targets of the final layout, from a fresh inventory
 check-targets:
