@@ -96,7 +96,7 @@ $(BANK)/rslv_bank.lef: $(BANK)/4_detail.odb
 $(TOP)/floorplan.stamp: $(TOP)/1_synth.v $(BANK_VIEWS) FORCE
 	@$(STAMP) $@ "" $(TOP)/1_synth.v $(BANK_VIEWS) $(TOP_REPAIR_HOOK) $(FLOW_COMMON) flow/common/floorplan.tcl flow/common/scan_swap.tcl \
 	  flow/rslv_top/setup.tcl flow/rslv_top/floorplan.tcl flow/rslv_top/regions.tcl flow/rslv_top/pdn.tcl \
-	  constraints/rslv_top.func.sdc
+	  constraints/rslv_top.func.sdc eco/release11_pins.txt
 
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.stamp
 	$(call layout,rslv_top,flow/common/floorplan.tcl,2_floorplan,LAYOUT_HOOK=$(TOP_REPAIR_HOOK))

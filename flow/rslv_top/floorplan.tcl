@@ -149,15 +149,39 @@ foreach {region half patterns} $fences {
   puts "flow: $members cells fenced in the $region"
 }
 
-# Place the pins by interface: north and south near the centre, the
-# load-return bus west and east at mid-height
-set middle [expr {$die_width / 2}]
-set height [expr {$die_height / 2}]
-place_block_pins [list \
-  top [expr {$middle - 60}] [expr {$middle + 60}] $pins_north \
-  bottom [expr {$middle - 60}] [expr {$middle + 60}] $pins_south \
-  left [expr {$height - 30}] [expr {$height + 30}] $pins_west \
-  right [expr {$height - 30}] [expr {$height + 30}] $pins_east]
+# Put each signal pin where release 1.1 put it, fixed: chip integration
+# keeps the pin places and the pin order of that release. The pin placer
+# would place them anew for each netlist.
+# The rectangles are written into the database as they stand, since a
+# centre and a size would round a half database unit past the die's edge.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set units [$block getDefUnits]
+set placed 0
+set channel [open $release_pins]
+foreach line [split [read $channel] "\n"] {
+  if {[string match "#*" $line] || [llength $line] != 8 || [lindex $line 2] ne "SIGNAL"} continue
+  lassign $line name direction use layer x1 y1 x2 y2
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "flow: the release pin $name is no port of the design"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set box [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $units)} }]
+  odb::dbBox_create $bpin [$tech findLayer $layer] {*}$box
+  $bpin setPlacementStatus FIRM
+  incr placed
+}
+close $channel
+set ports [llength [get_ports *]]
+set supplies [llength [get_ports -quiet {VDD VSS}]]
+if {$placed != $ports - $supplies} {
+  error "flow: $placed pins placed from $release_pins, but the design has [expr {$ports - $supplies}] signal ports"
+}
+puts "flow: $placed pins placed where release 1.1 put them"
 
 # Apply the layout tool's own repair settings, which the database keeps for
 # the later stages, when the make include names them
