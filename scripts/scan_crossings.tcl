@@ -42,7 +42,7 @@ proc readers {net} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
           lappend found "[$inst getName]/$pin"
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
           lappend cells [$inst getName]
           lappend further [[$inst findITerm Y] getNet]
         } else {
