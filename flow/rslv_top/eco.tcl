@@ -68,8 +68,12 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {DFFHQx4_* DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*}
 
-# Let hold repair use the delay cells, as at the clock stage
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+# Let hold repair use the delay cells, as at the clock stage. Slew and
+# setup repair may not: as a load buffer a delay cell drives too weakly
+# (in run 021 a HB1xp67 placed by slew repair behind a hold cell read
+# 387 ps against 320 ps), so they are barred around those repairs.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
@@ -161,13 +165,16 @@ puts "flow: $merged hold cells merged into the first cell of $strings strings"
 # Each repair works in the mode of its corner: slew and setup at the slow
 # one, where the limits bind, and hold at the fast one with scan enable free.
 set_mode slow
+set_dont_use $delay_cells
 repair_design -slew_margin 10 -cap_margin 10
 set_mode fast
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Mend slew again, since a delay cell of the hold repair can stand before a
 # long wire (450 ps of slew against 320 ps in run 020)
 set_mode slow
+set_dont_use $delay_cells
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $eco_setup_margin
 detailed_placement
@@ -176,6 +183,24 @@ check_placement -verbose
 global_connect
 
 # Route the nets that changed
+detailed_route -output_drc $results/$stage.drc.rpt -verbose 1
+
+# The repairs above read no parasitics on the nets that they made, so a
+# delay cell of the hold repair could drive a long wire unseen: in run 021
+# hold cells before the staging macros' data pins read 326 to 358 ps of
+# slew against 320 ps once routed. Extract the routed pass with the layout
+# tool's extraction, which reads about 10% more capacitance than the
+# sign-off's and so keeps a margin, and mend slew and load once more with
+# buffers, which the later pass and the final timing then see.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set_mode slow
+set_dont_use $delay_cells
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
 detailed_route -output_drc $results/$stage.drc.rpt -verbose 1
 set antennas [check_antennas -report_file $results/$stage.antenna.rpt]
 puts "flow: $antennas antenna violations"
