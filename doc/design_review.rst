@@ -11,15 +11,30 @@ a reviewer who got only the requirements and the changed specification. A
 fifth review took the plan of the release 1.2 change in metal alone (rows
 E1 to E9): the gate-level change, the spares that it takes and the budgets
 of its paths, given with the requirements and the specification before the
-change's script was written. Every
-fix below is part of the specification. The status gives the result of the covering test or run on
-the design as committed, or "not run". Figures resting on the macros'
-typical-only views are marked as estimates.
+change's script was written.
+
+A sixth review took the plan of release 1.3 for the top's clock tree, the
+clocking of the port-input registers, the chain order and the hold repair
+(rows F1 to F11), given with the requirements, the specification and the
+figures of runs 017 and 019. The reviewer got the plan while trial edits of
+the clock and scan scripts, and of the floorplan's regions, stood
+uncommitted in the working tree and had already been run, so this review
+did not come before those scripts changed. Its figures were measured on
+that trial build (an ask of -28 ps, a soft region for each gather FIFO,
+25 um leaves and ten buffer sizes), as placement estimates unless a
+sign-off is named. The clock and scan scripts were committed after the
+review (commit ``ade7a14``), and the regions were dropped.
+
+Every fix below is part of the specification. The status gives the result
+of the covering test or run on the design as committed, or "not run".
+Figures resting on the macros' typical-only views are marked as estimates.
 
 The statuses below are from the testbenches and flow runs of run 008 (RTL
 frozen at commit 2220504), from the layouts of runs 011 and 012, from the
 release 1.1 run (run 017), from the release 1.2 runs (runs 018 and 019),
-and from the ordering models and the runs named.
+and from the ordering models and the runs named. The statuses of rows F1
+to F11 are from the release run of release 1.3 (run 021), with the figures
+of run 020 where a row names them.
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +334,69 @@ and from the ordering models and the runs named.
      - The interface notes give bit 2 and its cycle, and the specification and integration notes state the register outside the chains with the spares used.
      - Interface of the resolve unit, section Reserved filter code; specification and integration notes, section Release 1.2 change
      - fixed in the documents
+   * - F1
+     - An ask of -28 ps put the port registers 43.2 ps before the mean after the tree, and ``u_load_return.stage1_valid`` 46.3 ps before it after the clock stage's repairs at SS, 0.55 ps inside the 46.85 ps limit. The plan's estimate of -34 ps scaled a -22 ps trial linearly. In release 1.1 the sign-off read moved registers about 8 ps earlier than the clock stage, and the take-back at 80% of the limit of release 1.1 is gone with nothing in its place.
+     - major
+     - The ask is -22 ps, derived in the specification, section Port-input registers. The clock stage fails once a port register stands more than 80% of the limit from the mean (commit ``2248d50``), and it was seen to fail with an ask of -45 ps (41.5 ps).
+     - sign-off clocks check of the release run (run 021), port skew at each corner, and run 020 trials at -28 and -22 ps
+     - closed. Run 021: port skew 26.2 ps at SS and 17.3 ps at FF, within 46.85 ps; run 020: 26.1 and 24.6 ps
+   * - F2
+     - A uniform advance cannot meet the clock skew target. The arrivals span -43.2 to +22.9 ps (66.1 ps) after the tree and -46.3 to +24.9 ps after the repairs, the other registers alone span 45 ps, and routing adds more (27.6 ps in the tree builder's own estimate, and release 1.0's tree of 34.5 ps read 50.5 ps at sign-off). The target needs a joint budget of the advance, the rest of the tree and routing, or stands as missed.
+     - major
+     - The gate copies and 25 um leaves, without the FIFO regions, hold the other registers to -10.4 to +18.3 ps after the tree, and with the ask of -22 ps all registers span -23.2 to +18.3 ps.
+     - sign-off clocks check of the release run (run 021) and its clock skew goal, and run 020 trials measured after the tree
+     - closed. Run 021: clock skew 45.5 ps against the goal of 50.5 ps; run 020: 46.2 ps
+   * - F3
+     - The target of 500 hold buffers on the port-input classes contradicts the plan's own hold relation. About 513 port bits reach a register with no logic between (``sw_data`` into ``skid_data``, 256, and ``lr_in_data`` into ``stage1_data``, 256), and at sign-off the offsets at FF are 0.56 of those at SS, not 0.61, so every direct bit gets a buffer within the port skew limit. The trial's clock stage had 527 top-port and 256 load-return buffers (783, against 1,330 in the baseline). The top ports class also holds paths to output ports (``m_axi_wdata`` 136, ``m_axi_wstrb`` 32).
+     - major
+     - None for the direct bits. The specification derives their need of about 20 to 30 ps of data delay at FF at the advance taken. Hold repair may use the kit's delay cells, one of which stands for several small buffers (commit ``2248d50``).
+     - make check-targets (run 021), and make cell-growth on 6_final, classes top ports and load return
+     - open, listed in ``signoff/pending``. Run 021: 998 (697 and 301) against 500; run 020: 1,522, and 1,347 with the delay cells
+   * - F4
+     - The advance moves the hold problem onto the paths that the port registers launch. ``head_data``, clocked early, feeds ``wr_data`` directly (256 bits), and the trial's clock stage had 560 hold buffers between the top's own cells against 252 in the baseline. The query also moves registers that drive output ports (``m_axi_wvalid``, ``m_axi_wlast`` at -40.1 ps, ``m_axi_wstrb``, ``m_axi_awvalid``, ``m_axi_bready``, ``sw_ready_reg``, ``cmd_ready_reg``) and deep-cone registers that need no advance. Release 1.1 capped each register's advance by the hold of the paths it launches.
+     - major
+     - The ask is cut from -28 to -22 ps. Every register that captures an input port still takes the same ask, with no cap by the paths it launches.
+     - make cell-growth by class at 5_clock and 6_final, and sign-off hold at FF on ``head_data`` to ``wr_data`` and on the ``m_axi_*`` outputs in the release run (run 021)
+     - open, the registers take the ask uncapped. Run 021: 1,007 hold buffers between the top's own cells at 6_final (1,955 in the baseline), hold at FF +10.2 ps in both modes
+   * - F5
+     - The totals do not close. The trial had 2,083 hold buffers at the clock stage, the baseline added a net 1,716 after it at a margin of 5 ps, and the plan raises the ECO margin to 8 ps, which gives about 3,800 against 3,000. The routed cells of the function were 49,085 at the clock stage and grew by 2,345 after it in the baseline, about 51,400 against 50,000. Setup buffers rose by 485.
+     - major
+     - Hold repair may use the kit's delay cells (commit ``2248d50``).
+     - make cell-growth on 6_final with its table by stage, and make check-targets (run 021)
+     - hold buffers closed, routed cells open and listed in ``signoff/pending``. Run 021: 2,505 hold buffers against 3,000 and 50,084 routed cells against 50,000
+   * - F6
+     - Repair after the tree changes the clock. After the re-stitch, setup repair moved 111 registers to other clock nets and resized a clock cell, and ``m_axi_bready`` and ``outstanding[2]`` end at +5.9 ps against the -28 ps asked.
+     - minor
+     - Not decided.
+     - port registers' offsets and shift pairs between leaves after the clock stage's repairs and at 6_final, in run 020 and the release run (run 021)
+     - open, not measured after the repairs. Run 021: port skew 26.2 ps at SS at sign-off, 1,053 shift paths between leaves after the re-stitch
+   * - F7
+     - A skew bound of 30 ps conflicts with building the asked latency as skew. The tree builder reports 49 ps held back and proposes a bound of about 60 ps.
+     - minor
+     - Not decided. The bound stays at 30 ps.
+     - clock tree trials at bounds of 30 and 60 ps, measured after routing
+     - open, the bound stays at 30 ps. Run 020, tree alone without an ask: -16.6 to +30.6 ps at 30 ps and -15.0 to +51.1 ps at 60 ps; run 021 with the ask: clock skew 45.5 ps at sign-off
+   * - F8
+     - The cause of release 1.1's sign-off skew of 126.8 ps is not shown. The baseline (the 1.3 RTL with the 1.1 flow) keeps the split of FIFO 3, yet its estimate reads only +30.6 ps at the latest against +85.7 ps in the 1.1 sign-off, and its sign-off run was of slack only. Its 827 clock buffers, 706 scan and 5,227 hold buffers do not reproduce release 1.1's 1,222, 1,114 and 4,535. The reviewer did not run the test.
+     - major, untested
+     - The record of run 020 gives the split, the spread of the gates' registers and the latest register of the 1.1 sign-off. The baseline's final layout, signed off for slack and clocks in run 020, reads a clock skew of 82.1 ps and a port skew of 42.2 ps, so it does not reproduce 126.8 ps either.
+     - sign-off clocks check on the baseline's 6_final (run 020) and on the 1.3 layout (run 021)
+     - open. The latest registers are those of FIFO 3 again in a layout without gate copies (63.2 ps, run 020), but the baseline's 82.1 ps leaves part of release 1.1's 126.8 ps unexplained
+   * - F9
+     - The correlation allowance has no fallback. In release 1.2 extraction alone accounted for 4.9 ps and the pick of the reference register 9.6 ps more, a load change of 0.003 fF moved the pick, and a margin of 8 ps adds hold buffers.
+     - minor
+     - The correlation of the flow's timing with the sign-off's is being worked on apart from this plan.
+     - comparison of the flow's and the sign-off's worst setup at SS and hold at FF for each mode and corner (run 021), and the ECO at margins of 5 and 8 ps, counting hold buffers
+     - closed. The flow times the routed top with OpenROAD on its own extraction, one corner and mode a session (run 020). Run 021: the flow's final worst setup at SS and hold at FF equal the sign-off's within 0.01 ps in both modes
+   * - F10
+     - The scan target holds at the clock stage with little margin after it. The trial had 66 scan hold buffers at the clock stage (441 in the baseline), the baseline added 265 after the clock stage, the flop-to-flop scan wire grew from 27,250 to 34,111 um, and chains 1 to 3 start away from the partitions' latch outputs.
+     - minor
+     - Not decided.
+     - make cell-growth, scan class on 6_final, make scan-shift-top, make scan-crossings, and the routed wire by layer (run 021)
+     - closed. Run 021: 134 scan hold buffers at 6_final against 349, every chain shifts (make scan-shift-top), 16 of 16 crossings with their latch and no hold buffer
+   * - F11
+     - Clock slew rose with the small buffers. The largest clock slew at a register was 60.1 ps at SS with ``BUFx2`` and ``BUFx3`` in the list, against 46.2 ps in the baseline and 43.6 ps in release 1.1, and the sign-off limit is 60 ps at TT.
+     - minor
+     - Not decided. The ten sizes stay.
+     - sign-off clocks check, slew at TT (run 021), and the port registers' hold time at the new slew
+     - closed. Run 021: largest clock slew at a register 39.188 ps at TT against 60 ps

@@ -67,7 +67,10 @@ Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and at FF
 (0.77 V, 0 C), with extracted parasitics and 5% OCV. The macros have only a
 typical view (0.7 V, 25 C), so their timing at both corners is an estimate.
 The block's own ``clk`` tree is balanced over the partitions, and its timing
-views include the insertion delay from the ``clk`` pin. The only paths between
+views include the insertion delay from the ``clk`` pin. In release 1.3 the
+registers' mean clock arrival is 445 ps at SS and 266 ps at FF after the
+pin (run 021); take the insertion from the release's timing views when you
+balance the chip's clock, not from an earlier release. The only paths between
 ``clk`` and ``ring_clk`` are synchronised, and you may treat the two clocks as
 asynchronous.
 
@@ -174,42 +177,45 @@ Mesh          M8 and M9 straps of 2.0 um, M6 and M7 straps down to the
               partitions' M5 straps
 ============  =========================================================
 
-The block draws 198.59 mW at the typical corner (0.7 V), which is 284 mA
-into VDD and out of VSS, an estimate from run 017 (release 1.1). The top's
+The block draws 200.80 mW at the typical corner (0.7 V), which is 287 mA
+into VDD and out of VSS, an estimate from run 021 (release 1.3). The top's
 own cells and the staging macros take their activity from the top
 testbench's run ``+test=workload``. Each partition counts with the 41.23 mW
 (58.9 mA) of its own sign-off, on the partition testbench's run
-``+test=stream``. The block used a static drop of 1.71% on VDD and 1.92% on
+``+test=stream``. The block used a static drop of 1.71% on VDD and 1.93% on
 VSS at the top and 0.19% and 0.30% in the partitions.
 
 The IR-drop limit of 2.5% per rail is shared as 0.4% inside a partition and
 2.1% at the top. The specification takes each 256x64 macro at 4 mW and each
 128x64 at 2 mW. The sign-off adds these figures to the power that each
 macro's own typical Liberty view gives at the workload's activity, so every
-macro counts with both. The power reports of run 017 split the power as
-follows, and the IR drop was analysed at these powers.
+macro counts with both. The power reports of run 017 (partition) and run
+021 (top) split the power as follows, and the IR drop was analysed at these
+powers.
 
 ====================================  ================  ================  =========
 Part                                  Partition, each   Top's own         Block
 ====================================  ================  ================  =========
-Macros, Liberty power                 12.06 mW          11.79 mW          60.04 mW
-                                      (4 x 3.01 to      (2 x 5.88 and
-                                      3.02 mW)          5.90 mW)
+Macros, Liberty power                 12.06 mW          11.78 mW          60.02 mW
+                                      (4 x 3.01 to      (2 macros)
+                                      3.02 mW)
 Macros, figure added per macro        16.00 mW          4.00 mW           68.00 mW
                                       (4 x 4 mW)        (2 x 2 mW)
-Registers and logic                   11.30 mW          13.59 mW          58.79 mW
-Clock network                         1.86 mW           4.30 mW           11.76 mW
-Total                                 41.23 mW          33.68 mW          198.59 mW
+Registers and logic                   11.30 mW          13.30 mW          58.50 mW
+Clock network                         1.86 mW           6.80 mW           14.24 mW
+Total                                 41.23 mW          35.88 mW          200.80 mW
 ====================================  ================  ================  =========
 
 The block's column adds four partitions to the top's own part, and its rows
 are rounded. Each 256x64 macro counts with about 7.0 mW and each 128x64 with
 about 7.9 mW, against the specification's 4 mW and 2 mW. A partition's
-macros take 28.06 mW instead of 16 mW, and the top's two take 15.79 mW
+macros take 28.06 mW instead of 16 mW, and the top's two take 15.78 mW
 instead of 4 mW. The sign-off's power and IR drop are therefore conservative
 against the specification's macro powers. With those powers alone the block
-would draw about 138.5 mW (198.59 mW less the 60.04 mW of Liberty macro
-power), but the IR drop was not analysed at that power.
+would draw about 140.8 mW (200.80 mW less the 60.02 mW of Liberty macro
+power), but the IR drop was not analysed at that power. The top's own clock
+network takes 6.80 mW in release 1.3 against 4.30 mW in release 1.1, for
+the copies of the clock gates (specification, section Clock tree).
 
 Scan and lockup latches
 -----------------------
@@ -249,34 +255,69 @@ under Supply include. The spare flops are sinks of the clock tree: at the
 top a trial with them off the tree built 163 fewer clock buffers (run 017). Keep their names when you flatten the block, so that a
 later change can find them.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new tape-out of the top's base layers, and it is a
+drop-in replacement of the top of release 1.1 or 1.2. Its function at the
+ports is that of release 1.2, with the reserved filter code setting bit 2
+of ERROR (Interface of the resolve unit, section Reserved filter code), and
+the bit is now made in the base layers. The top is laid out again from
+synthesis with a new clock tree, new clocking of the port-input registers
+and a new chain order (specification, section Release 1.3), so its base
+layers and its wiring change. Its timing models, netlist and parasitics are
+new, and you time the chip again with them.
+
+What chip integration holds stays as in release 1.1:
+
+* The outline, the pin names, layers and places, and the pin order. ``make
+  check-pins-release11`` compares the handed-off LEF with the list taken
+  from the release 1.1 LEF.
+* The places of the four partitions.
+* The partition, its layout and its views, which are exactly those of
+  release 1.1. ``make check-bank-release11`` compares them with the
+  release's checksums, and the top is signed off on them.
+* The port budgets, drivers and loads under Ports by edge.
+
+The flop of ERROR[2] (``u_registers.error[2]``) is now an ordinary scan flop
+on one of the top's chains, where release 1.2 held it in a spare flop on no
+chain. The top has 11,019 scan flops against 11,018 in release 1.1, and the
+chains are stitched in a new order, so scan patterns of releases 1.1 and
+1.2 do not apply to release 1.3. Take the chain order from the release 1.3
+netlist. The top again carries 460 spare cells in 46 groups, all of them
+free.
+
 Release 1.2
 -----------
 
-Release 1.2 is a change of the top in metal alone on the release 1.1
-layout: a resolve command with the reserved filter code sets bit 2 of ERROR
-(Interface of the resolve unit, section Reserved filter code). You keep the
-base layers of release 1.1. The cells, the fill, the clock tree, the ports,
-the pins, the outline and the supply grid from V7 to M9 are unchanged, as
-the sign-off's frozen check of ``rslv_top-eco`` proves against the release
-1.1 DEF. Only the wiring of 46 nets on V1 to V6 and M2 to M7 changes, and
-with it the masks of those layers. The routes of the changed nets hold no
-M1 wire. The partition is the one of release 1.1.
+Release 1.2 was a change of the top in metal alone on the release 1.1
+layout, in which a resolve command with the reserved filter code sets bit 2
+of ERROR. It kept the base layers of release 1.1. The cells, the fill, the
+clock tree, the ports, the pins, the outline and the supply grid from V7 to
+M9 were unchanged, as the sign-off's frozen check of ``rslv_top-eco``
+proved against the release 1.1 DEF. Only the wiring of 46 nets on V1 to V6
+and M2 to M7 changed, and with it the masks of those layers. The routes of
+the changed nets held no M1 wire. The partition was the one of release 1.1.
 
-The new bit lives in a spare flop (``spare_37_dffhqnx1_0``) that is not a
-scan flop and is on no scan chain, so your scan patterns do not test it or
-the 15 spare gates in front of it. The chains themselves are unchanged. The
-change uses 21 spare cells in ten groups: 16 for the bit and 5 spare
-buffers that add hold margin on five load-return inputs (specification,
-section Release 1.2 change). 439 spares remain.
+In release 1.2 the new bit lived in a spare flop (``spare_37_dffhqnx1_0``)
+that is not a scan flop and is on no scan chain, so scan patterns did not
+test it or the 15 spare gates in front of it. The chains themselves were
+unchanged. The change used 21 spare cells in ten groups: 16 for the bit and
+5 spare buffers that added hold margin on five load-return inputs
+(specification, section Release 1.2 change). 439 spares remained. The
+views of release 1.2 are rebuilt from its design commit ``d174eb6``.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the views of both levels from a clean checkout, into
-``build/handoff/rslv_bank/``, ``build/handoff/rslv_top/`` for the top of
-release 1.1 and ``build/handoff/rslv_top-1.2/`` for the top of release 1.2,
-with the same file names. The partition's views serve both releases. Each
-folder holds a ``SHA256SUMS`` file. None of the views are committed.
+``build/handoff/rslv_top/`` for the top of release 1.3 and
+``build/handoff/rslv_bank/`` for the partition, with the same file names.
+The partition's views serve releases 1.1 to 1.3. Each folder holds a
+``SHA256SUMS`` file. None of the views are committed. The views of an
+earlier release are built by ``make handoff`` in a checkout of its design
+commit, ``d174eb6`` for release 1.2 (its top in
+``build/handoff/rslv_top-1.2/``) and ``4787389`` for release 1.1.
 
 ======================================  ==============================================================
 File                                    Contents

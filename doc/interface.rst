@@ -233,7 +233,8 @@ cmd_filter   0     Box, every weight 0.25
 cmd_filter   1     Programmed, weight w[s] from registers 0x010 to 0x013
 cmd_filter   2     Custom quad-footprint filter, weights w[d][b][s]
 cmd_filter   3     Reserved, must not be sent. Resolved as box, and from
-                   release 1.2 it sets bit 2 of ERROR
+                   release 1.2 it sets bit 2 of ERROR (in metal in 1.2,
+                   in the base layers from 1.3)
 cmd_format   0     RGBA8 UNORM
 cmd_format   1     RGBA8 sRGB (R, G and B encoded, A linear)
 cmd_format   2     RGB10A2 UNORM
@@ -250,8 +251,10 @@ Reserved filter code
 
 A command with ``cmd_filter`` = 3 is accepted like any other, and its tile is
 resolved exactly as with ``cmd_filter`` = 0. From release 1.2 such a command
-also sets bit 2 of ERROR, so that the driver fault can be seen. In release
-1.1 the bit always reads 0.
+also sets bit 2 of ERROR, so that the driver fault can be seen. Release 1.2
+made the bit in metal, on spare cells of the release 1.1 top, and from
+release 1.3 it is in the base layers, with the function unchanged. In
+release 1.1 the bit always reads 0.
 
 The bit is set at the rising edge of ``clk`` at the end of the cycle in which
 the command is accepted (``cmd_valid`` and ``cmd_ready`` both high), so it
@@ -400,7 +403,8 @@ Address        Name            Access  Reset     Contents
 0x001          ERROR           W1C     0         [0] AXI response other than OKAY,
                                                  [1] write with the subpass of an accepted resolve,
                                                  [2] resolve command with the reserved filter
-                                                 code (from release 1.2)
+                                                 code (from release 1.2, in metal in 1.2 and in
+                                                 the base layers from 1.3)
 0x002          RESOLVE_COUNT   RO      0         Resolves whose last write response has arrived,
                                                  modulo 2^32
 0x003          WRITE_COUNT     RO      0         Sample writes accepted, modulo 2^32

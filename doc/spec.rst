@@ -124,8 +124,10 @@ Partition          ``rslv_bank``, hardened, with four ``fakeram_256x64``,
                    more throughput than two and are not allowed.
 Clocks             ``clk`` 1.067 GHz (0.937 ns), ``ring_clk`` 125 MHz (8.0 ns)
 Modes              ``func``, and ``shift`` with both clocks at 10.0 ns
-Sign-off           ``signoff/rslv_bank.toml`` and ``signoff/rslv_top.toml``, and
-                   ``signoff/rslv_top_eco.toml`` for the release 1.2 top
+Sign-off           ``signoff/rslv_bank.toml`` and ``signoff/rslv_top.toml``
+Release            1.3: the top laid out again from the RTL of release 1.1
+                   with the release 1.2 change, on the partition of release
+                   1.1 (section Release 1.3)
 =================  ==========================================================
 
 The top instantiates the partition without parameter overrides.
@@ -146,6 +148,9 @@ Partition, placed           24,221        002, detailed placement
 Partition, routed           27,876        005
 Top's own logic, synthesis  38,973        008 and 012
 Top's own logic, routed     51,300        012
+Top's own, 1.3, synthesis   39,140        020
+Top's own, 1.3, routed      51,632        020, first layout
+Top's own, 1.3, routed      50,084        021, release layout
 ==========================  ============  ===================================
 
 ``LANES`` stays at 4, because the placed partition is then nearest the
@@ -160,7 +165,11 @@ result FIFOs of the gather, and the twelve sRGB encoders of the conversion
 (R, G and B of four pixels). The layout adds a third: in release 1.1, 6,255
 placement and setup buffers, 4,535 hold buffers, 1,222 clock buffers and 787
 slew and load buffers, with the spare cells counted apart (run 017, ``make
-cell-growth``). These figures are as measured.
+cell-growth``). The first layout of release 1.3 has 3,524 hold buffers and
+660 clock buffers, and 2,935 hold buffers once hold repair may use the
+kit's delay cells (run 020). The release layout of release 1.3 has 2,505
+hold buffers, 584 clock buffers and 50,084 routed cells of the function
+(run 021). These figures are as measured.
 
 RTL freeze
 ~~~~~~~~~~
@@ -168,6 +177,11 @@ RTL freeze
 The RTL is frozen at commit ``2220504``. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, written in its commit
 message. Testbench changes do not reopen the freeze.
+
+One change has been made since the freeze. Commit ``7cbedfb`` applies the
+release 1.2 change exactly to ``rtl/`` and ``tb/`` for release 1.3: a
+resolve command with the reserved filter code sets bit 2 of ERROR (runs 018
+and 019, section Release 1.2 change).
 
 Partition
 ---------
@@ -624,17 +638,109 @@ Clocks
 
 ``clk`` is balanced at the top over the partitions' ``clk`` pins, the top's
 registers and the staging macros, against the partitions' own insertion delay
-from their timing views. Once the tree is built, the registers that capture
-the input ports are hung one buffer higher in it, where hold into them asks
-for it and the paths they launch, their setup and the port skew limit allow,
-because their budgets count from the mean arrival with a minimum input delay
-of 0 (run 016). The moved tree is then timed again, and a move that left a
-register more than 80% of the port skew limit before the mean is taken back
-(run 017). ``ring_clk`` has a small tree near the south pins.
-The only crossings are between the ring node and the core, through the
-four-phase handshake and ``rslv_sync``, and the reset echoes between the
-domains. In ``shift`` both clocks are 10.0 ns and ``scan_en`` is 1. The
-budgets are in Integration notes.
+from their timing views. The registers that capture the input ports are
+clocked ahead of the rest, as derived under Port-input registers below.
+``ring_clk`` has a small tree near the south pins. The only crossings are
+between the ring node and the core, through the four-phase handshake and
+``rslv_sync``, and the reset echoes between the domains. In ``shift`` both
+clocks are 10.0 ns and ``scan_en`` is 1. The budgets are in Integration
+notes.
+
+Clock tree
+~~~~~~~~~~
+
+The top's tree is built from LVT buffers in ten sizes, ``BUFx2`` to
+``BUFx24``, with leaf clusters at most 25 um across and a skew bound of
+30 ps for the tree builder. The builder may copy a clock gate and place a
+copy beside each group of the registers that the gate drives. In the
+release layout of release 1.3 it made 592 copies and 584 clock buffers,
+against 1,222 in release 1.1 and 1,014 in release 1.0, and the sign-off
+reads a clock skew of 45.5 ps (45.5 ps at SS and 33.5 ps at FF) against
+126.8 ps and 50.5 ps (run 021). The first layout of run 020, whose pins the
+pin placer had set anew, read 46.2 ps with 577 copies and 660 clock
+buffers.
+
+With the pins at their release 1.1 places the tree is one level deeper
+(5 to 12 levels from the ``clk`` pin, against 4 to 11 in run 020), and the
+mean arrival at the registers is 445 ps at SS and 266 ps at FF, against
+371 and 229 ps in the first release run of run 021 with the placer's
+pins. The timing views carry this insertion delay (Integration notes,
+section Clocks).
+
+The gate copies and the smaller leaves remove the cause of the skew of
+release 1.1. Its placement split the 1,050 cells of gather FIFO 3 between
+the south strip (444), the east channel (213) and the north strip (393),
+where release 1.0 had kept all of them in the south strip. Each of the
+FIFO's 16 entry clock gates then drove 64 registers spread over up to
+170 um, on average 86 um from their centroid (6.4 um in release 1.0),
+through leaf clusters of 40 um. These registers were the latest of the
+tree, with ``u_gather.g_fifo[3].storage[856]`` at 85.7 ps after the mean
+in the sign-off of run 017. The release 1.3 netlist placed by the same flow
+splits the FIFO in the same way (625, 225 and 200 cells), so the fix is
+made in the tree and not in the placement. A soft region for each FIFO in
+the south strip was tried and dropped, because the east end of the strip
+then did not route (run 020).
+
+Port-input registers
+~~~~~~~~~~~~~~~~~~~~
+
+The 992 registers that capture ``sw_*``, ``cmd_*``, ``lr_in_*`` and the
+``m_axi_*`` inputs are clocked ahead of the rest of the tree. The clock
+stage asks for a latency of -22 ps at SS on their clock pins, the tree
+builder builds that latency as skew, and the asked latency is then dropped
+from the constraints, so that the flow and the sign-off time the tree as
+built.
+
+The input budgets count from the registers' mean clock arrival, and the
+minimum input delay is 0. A register whose clock midpoint lies s after the
+mean therefore needs this data delay d from its port to meet hold::
+
+    d = (capture late - reference early) + 8 ps + t_hold
+      = about s + 0.1 L + 8 ps + t_hold
+
+The 5% derates make the capture clock late and the reference early by
+about 0.1 L in all, where L is the insertion delay. The port's own delay
+counts toward d, and hold buffers give the rest.
+
+======================================  ============================  ==============================
+Quantity                                Value                         Source
+======================================  ============================  ==============================
+Insertion delay L of ``clk``            445 ps at SS, 266 ps at FF    sign-off timing, run 021
+0.1 L                                   44 ps at SS, 27 ps at FF      5% OCV of the sign-off
+Hold uncertainty                        8 ps                          requirements
+t_hold at the D pin of ``SDFHx1`` and   +2 to +7 ps at FF             library, at the clock slews
+``SDFHx4``                                                            of run 020
+Port delay with its ``BUFx4`` driver    1 to 19 ps                    run 020
+d at FF for s = 0                       37 to 42 ps                   derived
+Advance at FF over that at SS           0.56                          run 020
+Advance asked at SS                     -22 ps                        setting ``port_clock_advance``
+Port registers after the tree, at SS    11.7 to 22.0 ps before the    run 021, placement estimate
+                                        mean
+d at FF at that advance                 about 25 to 35 ps             derived
+Advance at which no direct bit needs a  about -41 ps at FF, -73 ps    derived (port delay 1 ps,
+hold buffer                             at SS                         t_hold 7 ps)
+Port skew limit                         46.85 ps (5% of the period)   sign-off limits
+                                        from the mean
+Clock skew target                       50.5 ps, that of release 1.0  sign-off goals
+Port skew at sign-off                   26.2 ps at SS, 17.3 ps at FF  sign-off clocks, run 021
+Clock skew at sign-off                  45.5 ps                       sign-off goals, run 021
+======================================  ============================  ==============================
+
+The port skew limit sets the advance. An ask of -28 ps put
+``u_load_return.stage1_valid`` 46.3 ps before the mean after the clock
+stage's repairs, 0.55 ps inside the limit, and in release 1.1 the sign-off
+read moved registers about 8 ps earlier than the clock stage (Design
+review, row F1). At -22 ps the sign-off reads the port registers at most
+26.2 ps before the mean (run 021). The advance of about 73 ps at SS that
+would spare every direct bit its hold buffers lies beyond the port skew
+limit, and with the other registers spread over 18.4 ps after the tree
+(run 021) it would also exceed the clock skew target.
+
+The direct bits reach their register with no logic between: ``sw_data``
+into ``u_sw_input.skid_data`` (256) and ``lr_in_data`` into
+``u_load_return.stage1_data`` (256). Each of them therefore still needs
+about 25 to 35 ps of data delay at FF, and the hold buffers on the input
+ports are listed under Budgets to watch.
 
 Resets
 ------
@@ -663,10 +769,25 @@ Test
 Scan uses mux-D scan flops, inserted by the flow after synthesis. The RTL ties
 ``scan_out`` low and leaves ``scan_in`` unread. Every chain stays in one clock
 domain. The chains are stitched by location after global placement. At the
-top they are stitched again once the clock tree is built, leaf by leaf, so
-that a shift path joins two flops on one clock leaf wherever it can and needs
-no hold buffer. The chains keep their lengths, and each is listed in
-``scan_chains.tsv`` of the level's build folder.
+top they are stitched again once the clock tree is built, in the order of a
+depth-first walk of the built tree. At each net of the tree the branches
+below it are taken one after the other, the nearest first, and the flops on
+a leaf net are taken nearest flop first. Neighbours in a chain then share a
+branch of the tree, so their shift path sees little skew. The chains keep
+their lengths, each is listed in ``scan_chains.tsv`` of the level's build
+folder, and the partitions' lockup latches at the crossings between the
+levels are unchanged.
+
+In the final layout of release 1.1, which stitched leaf by leaf, the 10,080
+shift pairs within one leaf carried 223 buffers and the 932 pairs between
+leaves 1,155. In the first layout of release 1.3 the walk leaves 1,072
+shift paths between leaves, against 7,353 after the stitch at placement,
+and hold repair puts 127 buffers on the scan shift paths, against 1,114 in
+release 1.1 and 698 in release 1.0 (run 020, ``make cell-growth``). In the
+release layout the walk leaves 1,053 shift paths between leaves, against
+7,370, and hold repair puts 134 buffers on them (run 021). The top
+has 11,019 scan flops in release 1.3, one more than in release 1.1, because
+the flop of ERROR[2] is an ordinary register on a chain.
 
 ===========  ==========================  ============
 Level        Chains                      Clock
@@ -773,30 +894,43 @@ Budgets to watch
   (about five an input, about 1,400 per partition), scan hold buffers and
   clock buffers come on top of the synthesised count.
 * At the top, hold on the port inputs. Their budgets count from the
-  registers' mean clock arrival with a minimum input delay of 0. The clock
-  stage moves the registers behind them earlier where it can, and about
-  1,460 hold buffers remain on them: 868 in the top ports class, most of
-  them on ``sw_*`` behind the gates of ``u_sw_input``, whose enables have
-  no setup slack to give, and 594 on the load-return bus (run 017, ``make
-  cell-growth``), against 1,273 and 792 in release 1.0.
+  registers' mean clock arrival with a minimum input delay of 0, and the
+  512 direct bits of ``sw_data`` and ``lr_in_data`` need about 25 to 35 ps
+  of data delay at FF at the advance taken. No advance within the port skew
+  and clock skew limits removes that need (section Port-input registers).
+  In the first layout of release 1.3,
+  1,522 hold buffers stand on the port-input classes: 1,094 in the top
+  ports class, 934 of them on ``sw_data``, and 428 on the load-return bus
+  (run 020, ``make cell-growth``). Release 1.1 had 1,462 (868 and 594) and
+  release 1.0 2,065 (1,273 and 792). Hold repair at the top's clock stage
+  and at its fast-corner hold stage may use the kit's delay cells
+  ``HB1xp67`` to ``HB4xp67``, which the flow's cell list otherwise bars
+  with the other ``xp`` cells. With them the same placement and tree have
+  1,347 hold buffers on these classes (739 and 608, run 020). The release
+  layout has 998 (697 and 301, run 021). The target of release 1.3 is at
+  most 500, and ``make check-targets`` holds the final layout to it; it is
+  missed and listed in ``signoff/pending``.
 
 Release 1.2 change
 ------------------
 
-Release 1.2 changes one function of the top in metal alone, on the spare
-cells of release 1.1: a resolve command with the reserved filter code
-(``cmd_filter`` = 3) is still resolved as a box tile, and it now sets bit 2
-of ERROR (Interface of the resolve unit, section Reserved filter code). The
-partition, the base layers of the top and every cell in them are those of
-release 1.1. ``rtl/`` and ``tb/`` stay at release 1.1, so that make still
-rebuilds and signs off the release 1.1 databases. The RTL and bench change
-is the patch ``eco/release12.patch``, which make applies to a copy in the
-build folder, and ``designs/rslv_top_eco.json`` describes that copy.
+Release 1.2 changed one function of the top in metal alone, on the spare
+cells of release 1.1. A resolve command with the reserved filter code
+(``cmd_filter`` = 3) is still resolved as a box tile, and it sets bit 2 of
+ERROR (Interface of the resolve unit, section Reserved filter code). The
+partition, the base layers of the top and every cell in them were those of
+release 1.1. In the design commit of release 1.2, ``d174eb6``, ``rtl/`` and
+``tb/`` stayed at release 1.1, so that make rebuilt and signed off the
+release 1.1 databases, and the RTL and bench change was the patch
+``eco/release12.patch``, which make applied to a copy in the build folder.
+The patch, the change's script and its sign-off configuration stay in that
+commit, and release 1.3 holds the change in ``rtl/`` itself (section
+Release 1.3).
 
-The gate-level change comes from the resynthesis of the patched RTL, which
-differs from the release 1.1 synthesis in one new register
+The gate-level change came from the resynthesis of the patched RTL, which
+differed from the release 1.1 synthesis in one new register
 (``u_registers.error[2]``) and in the next state of ``ring_read_data[2]``
-alone (``make eco-derive``). In the RTL the bit's next state is::
+alone. In the RTL the bit's next state is::
 
     error[2] <= !reset & (reserved_filter | (error[2] & !clear))
     reserved_filter = cmd_valid & cmd_ready & cmd_filter == 3
@@ -804,12 +938,11 @@ alone (``make eco-derive``). In the RTL the bit's next state is::
 
 and the read adds ``state == SERVE & !copy_write & copy_address == 1 &
 error[2]`` to the old next state of ``ring_read_data[2]``, which is 0 in
-that case. The change taps existing nets that carry the command's
+that case. The change tapped existing nets that carry the command's
 acceptance, the filter code after its input buffers, the register unit's
-decodes and the core reset. ``flow/rslv_top/eco_reserved_filter.tcl`` finds
-each of them by its function over named registers and ports
-(``eco/reserved_filter.anchors``), never by a net name, and takes for each
-gate the nearest free spare of its kind.
+decodes and the core reset. Its script found each of them by its function
+over named registers and ports, never by a net name, and took for each gate
+the nearest free spare of its kind.
 
 =============  ===========  ============================================  ==========
 Gate           Spare        Function                                      Group
@@ -833,23 +966,50 @@ old_inv        INVx2        old next state of ``ring_read_data[2]``,       10
 read_or        NAND2x1      new next state of ``ring_read_data[2]``       10
 =============  ===========  ============================================  ==========
 
-The spare flop holds the bit. It is not a scan flop and stays outside the
-scan chains, like the other spare flops, so scan does not test it or the
-gates in front of it. The testbench, the four-state check and the
-equivalence checks cover them. While the core reset is asserted its next
-state is 0, so it is known after the first clock of a reset.
+In release 1.2 the spare flop held the bit. It is not a scan flop and
+stayed outside the scan chains, like the other spare flops, so scan did not
+test it or the gates in front of it. The testbench, the four-state check
+and the equivalence checks covered them. While the core reset is asserted
+its next state is 0, so it is known after the first clock of a reset.
 
 The new wires moved the register that the port budgets count from by about
 2 ps at FF, and the five load-return inputs that release 1.1 had signed off
 within 3 ps of their hold limit (+1.0 to +3.0 ps, run 017) then failed by
-up to 0.8 ps. Each of them now passes through a spare ``BUFx4`` ahead of
-its first-stage register (groups 17, 19, 20, 44 and 21), and their hold
-at FF is +14.0 to +59.6 ps (run 018).
+up to 0.8 ps. Each of them was given a spare ``BUFx4`` ahead of its
+first-stage register (groups 17, 19, 20, 44 and 21), and their hold at FF
+became +14.0 to +59.6 ps (run 018).
 
-Only the nets whose pins change are routed again, 46 in all. The others
-are held as they are while the changed nets are routed, and their routes
-are spliced into the release 1.1 wiring. The change uses 21 of the top's
-460 spare cells in ten groups and leaves 439.
+Only the nets whose pins changed were routed again, 46 in all. The others
+were held as they were while the changed nets were routed, and their routes
+were spliced into the release 1.1 wiring. The change used 21 of the top's
+460 spare cells in ten groups and left 439.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new tape-out of the top's base layers with the function of
+release 1.2. Its ``rtl/`` and ``tb/`` are those of release 1.1 with the
+release 1.2 patch applied exactly (commit ``7cbedfb``, section RTL freeze),
+so ERROR[2] is in the base layers. Its flop ``u_registers.error[2]`` is an
+ordinary register of the top, made by synthesis like the others, and it is
+on a scan chain. The function is unchanged from release 1.2.
+
+The top is laid out again from synthesis with the clock tree, the
+port-input registers and the chain order of sections Clocks and Test. It
+keeps the outline, the pin places and pin order, and the partitions' places
+of release 1.1. The top's floorplan writes each signal pin's layer and
+rectangle from ``eco/release11_pins.txt``, which ``scripts/release_pins.py``
+generated from the release 1.1 LEF, and ``make check-pins-release11``
+compares the handed-off LEF with the same list. The partition is not changed. Its
+rebuilt layout and views must equal those of release 1.1, which ``make
+check-bank-release11`` compares with ``eco/release11.sha256``, and the top
+is signed off on them.
+
+The testbench (all of ``tb/`` but the scan shift benches in ``tb/scan/``)
+and ``model/rslv_model_pkg.sv`` are locked beside the limits, so the lock
+check has three items. Releases 1.0 to 1.2 are rebuilt from their design
+commits, ``8be9b1f``, ``4787389`` and ``d174eb6``, with ``make signoff``
+there.
 
 Verification
 ------------
@@ -882,6 +1042,11 @@ top +test=ring                     Busy answer, bad address, debug read during a
 top +test=load_return              FIGURE ``lr_latency_cycles`` through a core reset
 top +test=power_on                 ``por_n`` with a random start, AXI outputs low, no control
                                    output unknown after reset
+top +test=reserved_filter          Reserved-filter tiles equal to box tiles, ERROR[2] set at
+                                   acceptance, write-1-to-clear, a set in the serve cycle of a
+                                   clear, bits 0 and 1 beside it
+top +test=reserved_reset           Each reset during reserved-filter tiles and sample writes, a
+                                   reserved-filter command in the first cycle after each reset
 partition +test=stream             Sustained reads against the model, FIGURE
                                    ``read_latency_cycles``
 partition +test=contention         Every wait bound under alternating writes and debug reads
