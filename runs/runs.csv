@@ -56,3 +56,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 019,rslv_bank,release run: make signoff from a clean checkout,0.035,0.000,0.010,0,0,4253.6,28786,commit d174eb6
 019,rslv_top,release run: make signoff from a clean checkout,0.027,0.000,0.001,0,0,8236.7,52286,commit d174eb6
 019,rslv_top-eco,release run: the release 1.2 change on the release 1.1 top,0.025,0.000,0.002,0,0,8236.7,52286,commit d174eb6
+020,rslv_top,last layout of the run with gate copies and delay cells and merged hold strings and the two-pass ECO,0.044,0.000,0.010,0,0,,,commit c4d1e8c
+021,rslv_top,first release run: pins set by the pin placer,0.044,0.000,0.010,0,0,8205.0,50748,commit 9ed4443
+021,rslv_bank,release run: make signoff from a clean checkout,0.035,0.000,0.010,0,0,4253.6,28786,commit 5378a5f
+021,rslv_top,release run: make signoff from a clean checkout,0.025,0.000,0.010,0,0,8310.1,50590,commit 5378a5f

@@ -16,33 +16,16 @@ rslv_top,bench_custom_tile_cycles,1061
 rslv_top,bench_lr_latency_cycles,2
 rslv_top,bench_stream_cycles,256
 rslv_top,bench_tile_cycles,287
-rslv_top,cell_area_um2,8236.68
+rslv_top,cell_area_um2,8310.12
 rslv_top,core_area_um2,64844.8
 rslv_top,die_area_um2,66017.4
 rslv_top,excepted_endpoints,280
 rslv_top,exceptions,15
-rslv_top,hold_slack_ns,0.001022
+rslv_top,hold_slack_ns,0.010194
 rslv_top,max_delays_ns,0.937
 rslv_top,period_ns,0.937
-rslv_top,power_mw,198.588
-rslv_top,setup_slack_ns,0.026582
-rslv_top,synth_cells,38973
-rslv_top,timed_endpoints,47888
-rslv_top,wire_length_um,762304
-rslv_top-eco,bench_custom_tile_cycles,1061
-rslv_top-eco,bench_lr_latency_cycles,2
-rslv_top-eco,bench_stream_cycles,256
-rslv_top-eco,bench_tile_cycles,287
-rslv_top-eco,cell_area_um2,8236.68
-rslv_top-eco,core_area_um2,64844.8
-rslv_top-eco,die_area_um2,66017.4
-rslv_top-eco,excepted_endpoints,280
-rslv_top-eco,exceptions,15
-rslv_top-eco,hold_slack_ns,0.001764
-rslv_top-eco,max_delays_ns,0.937
-rslv_top-eco,period_ns,0.937
-rslv_top-eco,power_mw,198.603
-rslv_top-eco,setup_slack_ns,0.024596
-rslv_top-eco,synth_cells,39140
-rslv_top-eco,timed_endpoints,47890
-rslv_top-eco,wire_length_um,763546
+rslv_top,power_mw,200.8
+rslv_top,setup_slack_ns,0.024977
+rslv_top,synth_cells,39140
+rslv_top,timed_endpoints,49076
+rslv_top,wire_length_um,756377
