@@ -49,16 +49,12 @@ $(LANES2)/synth.stamp: FORCE | views
 $(LANES2)/1_synth.v: $(LANES2)/synth.stamp
 	$(call synthesize,rslv_bank,$(LANES2),constraints/rslv_bank.func.sdc,$(BANK_RTL),LANES=2,,fakeram_256x64)
 
-# The top is synthesized with the partition as a black box, since the partition is hardened on its own.
-# Its synthesis searches harder for a smaller netlist (high effort), so that
-# the release 1.1 outline holds it at the starting utilization.
-TOP_SYNTH_EFFORT := high
+# The top is synthesized with the partition as a black box, since the partition is hardened on its own
 $(TOP)/synth.stamp: FORCE | views
-	@$(STAMP) $@ "rslv_bank black box, effort $(TOP_SYNTH_EFFORT)" tools/synth.tcl constraints/rslv_top.func.sdc $(TOP_RTL) \
-	  $(VIEWS)/fakeregfile_128x64.lib
+	@$(STAMP) $@ "rslv_bank black box" tools/synth.tcl constraints/rslv_top.func.sdc $(TOP_RTL) $(VIEWS)/fakeregfile_128x64.lib
 
 $(TOP)/1_synth.v: $(TOP)/synth.stamp
-	$(call synthesize,rslv_top,$(TOP),constraints/rslv_top.func.sdc,$(TOP_RTL),,rslv_bank,fakeregfile_128x64,$(TOP_SYNTH_EFFORT))
+	$(call synthesize,rslv_top,$(TOP),constraints/rslv_top.func.sdc,$(TOP_RTL),,rslv_bank,fakeregfile_128x64)
 
 # Layout of a level: floorplan, global placement, detailed placement. Each
 # stage is redone when the content of its inputs changes.

@@ -48,29 +48,6 @@ set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "flow: own cells %.0f um2, scan growth %.0f um2, macros %.0f um2, own area %.0f um2 for %.0f%%" \
   $cell_area $scan_growth $macro_area $own_area [expr {100 * $target_utilization}]]
-puts [format "flow: sized for the target: die %.2f x %.2f um" $die_width $die_height]
-
-# A respin keeps the outline of the release that it replaces: take the die
-# from the release's reference (its SIZE line), and the edges and strips
-# that centre the row of partitions in it
-if {[info exists release_pins] && $release_pins ne ""} {
-  set channel [open $release_pins]
-  set size_line [lsearch -inline -regexp [split [read $channel] "\n"] {^SIZE }]
-  close $channel
-  if {![regexp {^SIZE ([0-9.]+) BY ([0-9.]+)$} $size_line -> die_width die_height]} {
-    flow_fail "$release_pins has no SIZE line"
-  }
-  set core_width [expr {$die_width - 2 * $margin}]
-  set core_height [expr {$die_height - 2 * $margin}]
-  set edge [expr {floor(($core_width - $row_width) / 2 / $site_width + 1e-6) * $site_width}]
-  set strip [expr {floor(($core_height - $partition_height) / 2 / $row_height + 1e-6) * $row_height}]
-  if {$edge < 0 || $strip < 0} {
-    flow_fail [format "the partitions do not fit the release's core of %.3f x %.3f um" $core_width $core_height]
-  }
-  puts [format "flow: outline of the release, %s: own area %.0f um2, %.1f%% of it for the cells and macros" \
-    $size_line [expr {$core_width * $core_height - $partitions_area}] \
-    [expr {100 * ($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height - $partitions_area)}]]
-}
 puts [format "flow: die %.2f x %.2f um, strips %.2f um, edges %.2f um" $die_width $die_height $strip $edge]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
