@@ -53,13 +53,8 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # must not charge the clock tree's depth to port paths
 set_clock_latency 0 [all_clocks]
 
-# Synthesize, keeping the stages for the equivalence check. A level may ask
-# for a higher effort (SYNTH_EFFORT, from the Makefile)
-set synth_options [list -stages $out/stages]
-if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
-  lappend synth_options -effort $env(SYNTH_EFFORT)
-}
-synthesize {*}$synth_options
+# Synthesize, keeping the stages for the equivalence check
+synthesize -stages $out/stages
 write_hints $out/hints
 write_netlist $out/synth.v
 

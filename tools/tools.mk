@@ -6,11 +6,11 @@ SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
 # Synthesize one level
-# $(call synthesize,top,folder,sdc,rtl,parameters,black boxes,macros,effort)
+# $(call synthesize,top,folder,sdc,rtl,parameters,black boxes,macros)
 define synthesize
 mkdir -p $2
 SYNTH_TOP=$1 SYNTH_OUT=$2 SYNTH_SDC=$3 SYNTH_RTL="$4" SYNTH_PARAMETERS="$5" \
-SYNTH_BLACKBOXES="$6" SYNTH_MACROS="$7" SYNTH_EFFORT="$8" VIEWS=$(VIEWS) THREADS=$(THREADS) \
+SYNTH_BLACKBOXES="$6" SYNTH_MACROS="$7" VIEWS=$(VIEWS) THREADS=$(THREADS) \
   $(SYNTH_TOOL) tools/synth.tcl > $2/synth.log 2>&1 || { tail -30 $2/synth.log; exit 1; }
 cp $2/synth.v $2/1_synth.v
 @grep -E "^(cells|registers|area|worst slack)" $2/synth.log
