@@ -60,3 +60,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit
 021,rslv_top,first release run: pins set by the pin placer,0.044,0.000,0.010,0,0,8205.0,50748,commit 9ed4443
 021,rslv_bank,release run: make signoff from a clean checkout,0.035,0.000,0.010,0,0,4253.6,28786,commit 5378a5f
 021,rslv_top,release run: make signoff from a clean checkout,0.025,0.000,0.010,0,0,8310.1,50590,commit 5378a5f
+022,rslv_top,release run of the high-effort synthesis (clock skew 61.6 ps; taken back),0.021,0.000,0.010,0,0,8100.5,48526,commit 9183767
