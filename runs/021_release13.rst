@@ -109,6 +109,30 @@ its GDS (05:21), and 31 with the flow's final timing, while the
 partition's sign-off and CI ran beside it on the machine's 15 cores. The
 picture in the README is drawn from this run's DEF.
 
+**Fourth run, commit ac668c8** (2026-12-22, 15:04 to 15:52 UTC, 48
+minutes). The machine of the third run was replaced before its release
+bars had reported, and their verdicts were lost with it. The release was
+run again on a new machine, from a fresh clone beside the project's
+locked limits, at ``ac668c8``, whose tree equals ``9751ce2`` (the
+design of ``5378a5f`` with records after it; run 022 tried a change and
+took it back). It rebuilt both levels with the same figures as the third
+run, and ``--record`` left ``runs/signoff.csv`` unchanged:
+
+.. code-block:: text
+
+   signoff: rslv_bank: SIGNOFF PASS rslv_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   signoff: rslv_top: SIGNOFF OPEN rslv_top (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: own checks 16 passed, 0 failed, open misses listed in signoff/pending: check-utilization check-targets
+   signoff: ac668c8, 48 minutes
+   figures: ... cell_area_um2=8310.1 wire_length_um=7.5638e+05 power_mw=200.8 period_ns=0.937 setup_slack_ns=0.024977 hold_slack_ns=0.010194 ...
+
+The top's layout took 8 minutes from the start of its synthesis (15:05:17)
+to its GDS (15:13:35) on this machine. An earlier repeat at ``9751ce2``
+(12:42 to 13:26 UTC) gave the same verdicts and figures, but its clone
+stood outside the project's parent folder, so the sign-off had no locked
+limits to compare (``lock`` not applicable, 27 passed); it is not counted
+as a release run.
+
 Cause of the clock skew
 -----------------------
 
@@ -179,7 +203,10 @@ Vias                                   not recorded        not recorded        6
 DRC                                    0 judged markers    0 judged markers    0 judged markers
 LVS                                    clean               clean, 54,120 nets  clean, 0 of 52,702
                                                                                nets open
-Top's layout, synthesis to GDS         not recorded        not recorded        23 minutes
+Top's layout, synthesis to GDS         not recorded        not recorded        23 minutes (third
+                                                                               run), 8 minutes
+                                                                               (fourth, faster
+                                                                               machine)
 =====================================  ==================  ==================  ==================
 
 The hold buffers of release 1.2 are those of release 1.1, whose base
