@@ -73,13 +73,9 @@ its clock skew, from the sign-off's own clock arrivals, was 45.5 ps.
 
 The pins of release 1.1 deepen the tree by one level (5 to 12 levels from
 ``clk``, against 4 to 11) and move the registers' mean clock arrival from
-371 to 445 ps at SS. The tree builder's lines in ``5_clock.log`` of the
-first and the second run:
-
-.. code-block:: text
-
-   first:  [INFO CTS-0901]  Latency 179.1 - 400.4 ps, skew 221.2 ps, largest slew at a register 46.9 ps, wire 29390 um
-   second: [INFO CTS-0901]  Latency 251.9 - 467.4 ps, skew 215.5 ps, largest slew at a register 45.8 ps, wire 28133 um
+371 to 445 ps at SS. The tree builder's summary in ``5_clock.log`` gave a
+latency of 179.1 to 400.4 ps in the first run and 251.9 to 467.4 ps in
+the second; its lines are in ``tools/logs/021_release13.txt``.
 
 **Third run, commit 5378a5f** (04:56 to 06:44 UTC, 108 minutes, with CI beside its first half). This is the release run.
 
@@ -281,19 +277,40 @@ Release bars
 
 ``signoff run --release`` was started on the top at 06:40 UTC, in the
 clone and build of the third run, with its own output folder, and the
-partition's after it. Their verdicts were not in when this record was
-written; the top's cannot pass, since the release bars allow nothing open
-and the power goal is open.
+partition's after it. The machine was replaced before they reported, and
+their verdicts were lost with it.
+
+In the clone and build of the fourth run, each with its own output folder
+(top 15:53 to 16:27 UTC, then the partition to 16:39):
+
+.. code-block:: text
+
+   rslv_top:  PASS  lock         3 of 3 items passed, 0 s
+   rslv_top:  FAIL  goals        12 of 13 items passed, 0 s
+                      fail power_mw: 200.8 (at most 198.6) [open: ...]
+   rslv_top:  PASS  record       19 of 19 items passed, 0 s
+   rslv_top:  SIGNOFF FAIL rslv_top (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+   rslv_bank: SIGNOFF PASS rslv_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars allow nothing open, so the power goal that the plain run
+counts as open fails the top there; every other check of the top passed,
+and its record check found the run's figures equal to
+``runs/signoff.csv``.
 
 Continuous integration
 ----------------------
 
-``.ci/run`` ran with an empty home folder in a fresh clone of ``87ce289``,
+``.ci/run`` ran with an empty home folder in a fresh clone of ``73b101b``
+(the release run's design with the records of run 022 and the fourth run)
+on the new machine, and passed 11 of 11 checks in 9 minutes (15:54 to
+16:03 UTC), beside the release bars. Earlier, ``.ci/run`` ran with an
+empty home folder in a fresh clone of ``87ce289``,
 which is the design of ``5378a5f`` with the tools' notes after it, beside
 the first half of the release run. It passed 11 of 11 checks in 17
 minutes, the survivor proofs among them. An earlier CI run on ``9ed4443``
-passed 11 of 11 in 18 minutes. The commits after ``87ce289`` change
-documents and records only.
+passed 11 of 11 in 18 minutes. Between ``87ce289`` and ``73b101b`` the
+design files changed only in the change of run 022 and its taking back.
+A CI run on that change (``9183767``) passed 11 of 11 in 8 minutes.
 
 What is open or unchecked
 -------------------------
@@ -309,7 +326,8 @@ What is open or unchecked
   buffers on the port-input classes (998 against 500) miss their targets
   (``make check-targets``, listed).
 * The top's starting utilization is 53.1% against 52% within one point
-  (listed), not tried in other layouts.
+  (listed). The attempt of run 022 read 52.5% but missed the clock skew
+  and was taken back.
 * The release layout's setup at SS (+25.0 ps) is about 20 ps below
   that of run 020's layout with the placer's pins (+44.4 ps); the cause was
   not traced in this run.

@@ -100,11 +100,11 @@ capture clock of a gather register read 359 ps against 419 ps in the
 flow's timing at SS), while the branch to the stage 2 gate, with the gate
 and a leaf buffer behind it, came only 30 ps sooner (393 against 423 ps at
 a stage 2 register). The tree builder reported its own skew
-as 40.6 ps with the asked latencies, and that its reserve for routing took
-up the whole bound of 30 ps (``CTS-0911``, ``CTS-0912`` in
-``5_clock.log``); after the tree the flow's own estimate already put the
-other registers from -11.0 to +23.5 ps of the mean, against -7.0 to
-+11.4 ps in run 021.
+as 40.6 ps with the asked latencies (16.6 ps in run 021), and that its
+reserve for routing took up the whole bound of 30 ps (its lines are in
+``tools/logs/022_release13_synthesis_effort.txt``); after the tree the
+flow's own estimate already put the other registers from -11.0 to
++23.5 ps of the mean, against -7.0 to +11.4 ps in run 021.
 
 Outcome
 -------
