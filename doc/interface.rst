@@ -13,8 +13,9 @@ Conventions
 
 Every core port is sampled and driven on the rising edge of ``clk``, and every
 ring port on the rising edge of ``ring_clk``. A transfer on a valid/ready pair
-takes place in a cycle in which both are high. Cycle counts below are whole
-``clk`` cycles between the cycles in which the named signals are high.
+takes place in a cycle in which both are high. Before the transfer, valid may
+fall and the payload may change. Cycle counts below are whole ``clk`` cycles
+between the cycles in which the named signals are high.
 
 Pixels, quads and samples are numbered as follows.
 
@@ -216,9 +217,9 @@ they were accepted, and a write held at a partition's head holds every later
 write of the stream. Two writes to the same sample are therefore applied in
 stream order.
 
-A write whose ``sw_subpass`` equals the ``cmd_subpass`` of an active or queued
-resolve sets bit 1 of ERROR. The write is otherwise handled like any other
-write of its epoch.
+A write whose ``sw_subpass`` equals the ``cmd_subpass`` of a resolve that is
+active or queued when the write is accepted sets bit 1 of ERROR. The write is
+otherwise handled like any other write of its epoch.
 
 Resolve command
 ---------------
@@ -295,9 +296,10 @@ AXI4 writeback
 
 The tile is written one row at a time, in increasing row order, as INCR bursts
 of eight 16-byte beats. A row r below ``cmd_height`` starts at
-``cmd_base + r * cmd_pitch`` (with the ignored low bits taken as zero). Rows at
-or beyond ``cmd_height`` are skipped and get no burst. Because bases and
-pitches are multiples of 128 bytes, no burst crosses a 4 KB boundary.
+``cmd_base + r * cmd_pitch`` modulo 2^40 (with the ignored low bits taken as
+zero). Rows at or beyond ``cmd_height`` are skipped and get no burst. Because
+bases and pitches are multiples of 128 bytes, no burst crosses a 4 KB
+boundary.
 
 =========  ==================  ==========================================
 Format     Bursts of a row     Beat j of the row
@@ -320,12 +322,12 @@ Pixels at or beyond ``cmd_width`` are written with their strobe bits zero
 
 The master raises ``m_axi_awvalid`` for a burst no later than ``m_axi_wvalid``
 for its first beat, and keeps it high until it is accepted. Write data follow
-the address order. At most four bursts are outstanding without a response.
-``m_axi_bready`` is high from the cycle after an address handshake until the
-cycle of the response handshake of the last burst outstanding, also during the
-drain of a core reset (see `Resets`_), and low otherwise. It therefore never
-depends on ``m_axi_awready`` in the same cycle. A response other than OKAY sets bit 0 of ERROR and has no other
-effect.
+the address order. At most four bursts are between the rise of their
+``m_axi_awvalid`` and their response. ``m_axi_bready`` is high from the cycle
+after an address handshake until the cycle of the response handshake of the
+last burst outstanding, also during the drain of a core reset (see `Resets`_),
+and low otherwise. It therefore never depends on ``m_axi_awready`` in the same
+cycle. A response other than OKAY sets bit 0 of ERROR and has no other effect.
 
 Register ring
 -------------
@@ -374,7 +376,8 @@ The node answers in place, in the same slot, with response = 1, hops = 0, the
 request's write, tag and address fields, the data beat unchanged and the first
 of these statuses that applies:
 
-1. in reset, while the core or the ring side is in reset,
+1. in reset, while the core, as the ring side sees it, or the ring side is
+   in reset,
 2. bad address, when no register exists at the address,
 3. busy, while an access of this node is outstanding.
 
@@ -650,23 +653,30 @@ partitions (through their ``rst_n``). Active and queued resolves and accepted
 writes not yet written are abandoned. The tile memory keeps its contents.
 
 The AXI master is not reset at once. It first completes every burst whose
-address was accepted, sending the remaining beats with ``m_axi_wstrb`` zero
-and ``m_axi_wlast`` in its place. A burst whose ``m_axi_awvalid`` is already
-high keeps it high until accepted and is then completed the same way. The
-master collects every outstanding response, and only then resets its own
-state.
+address was accepted, sending the remaining beats with ``m_axi_wstrb`` zero and
+``m_axi_wlast`` in its place. A beat or address that the master shows in the
+first cycle of the internal reset is a normal one. Every beat that it first
+shows from the second cycle on has ``m_axi_wstrb`` zero, and a beat already
+shown keeps its data and strobes until it is accepted. A burst whose
+``m_axi_awvalid`` is already high keeps it high until accepted and is then
+completed the same way. The master collects every outstanding response, and
+only then resets its own state.
 
 The core reset lasts at least 64 cycles of ``clk`` after ``rst_n`` (or
-``por_n``) is released, and beyond that until the drain has ended and the
-ring side has acknowledged the reset through its own synchroniser.
-``ring_clk`` must therefore run for a core reset to end. ``sw_ready`` and
-``cmd_ready`` are high in the first cycle after the reset ends, and a write or
-command offered in that cycle is accepted.
+``por_n``) is released, and beyond that until the drain has ended and the ring
+side has acknowledged the reset through its own synchroniser. ``ring_clk`` must
+therefore run for a core reset to end. At other times it may stop while no ring
+access to this unit is outstanding. ``sw_ready`` and ``cmd_ready`` are high in
+the first cycle after the reset ends, and a write or command offered in that
+cycle is accepted.
 
 During a core reset the ring node keeps forwarding. An access that was in
-flight to the core when the reset came gets a normal response from the
-response buffer, with status in reset. A new access to this unit is answered
-in reset in place.
+flight to the core when the reset came gets a normal response from the response
+buffer, with status in reset. A new access to this unit is answered in reset in
+place. The ring side sees the start and the end of the core reset two or three
+rising edges of ``ring_clk`` late. An access that it takes before it sees the
+start is in flight. Until it sees the end, it answers new accesses in reset,
+also after ``sw_ready`` has risen.
 
 Power-on reset (por_n)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -693,10 +703,12 @@ first sees the request, so a later access cannot change it. If the request
 falls while the core serves it, the core finishes or drops the access and does
 not acknowledge it. A register write may therefore have taken effect or not,
 and the ring master must repeat it. A weight write that was still waiting is
-dropped, and ``cmd_ready`` is released. After the reset the ring side waits
-for the acknowledge to be low before it passes a new access to the core. An
-access that arrives in the first cycle after the reset is taken and served
-normally.
+dropped, and ``cmd_ready`` is released. After the reset the ring side waits for
+the acknowledge to be low before it passes a new access to the core. The ring
+side's reset is asserted by the first rising edge of ``ring_clk`` after
+``ring_rst_n`` falls and released by the fourth after it rises (the fifth when
+the rise comes too close to an edge for the synchroniser). An access whose
+header arrives after that edge is taken and served normally.
 
 Scan
 ----
